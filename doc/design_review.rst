@@ -1,0 +1,115 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each finding below
+was shown with a failing case, and the plan was changed as stated. The last column names the
+testbench run (``+test=NAME``) or flow run that covers the finding. Runs of the flow are
+recorded under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Starting a tile only when its port's previous tile has left the port waits for the
+       slice pipeline and crossbar to drain. The next tile starts 25 cycles after the last
+       instead of 16, and the block gives 61 weights per cycle instead of 96.
+     - high
+     - The dispatcher starts a tile when its port's previous tile has issued its last step
+       into its slice, counted without feedback. Equal depth and a common stall keep port
+       order.
+     - ``workload`` (weights_per_lane_cycle 2.0), ``boundaries`` (per-port order)
+   * - R2
+     - An SRAM on a free-running tap re-reads the held address at the first halted edge, so
+       the pair read before a halt is lost. Port registers that hold during a stall send the
+       same row twice.
+     - high
+     - The SRAM's clock is gated with its read stage, and the SRAM model holds ``rd_out``
+       between edges. The port valid bits clear during a stall. The ingress does not stall.
+     - ``stalls``
+   * - R3
+     - The stall path from the pin register at the north edge to the far slice's SRAM clock
+       gate is about 645 um and arrives 510 to 580 ps after the edge against about 515 ps
+       required at SS.
+     - high
+     - A stall copy register for each slice in the south strip and one for the north strip.
+       Two row groups may follow the first sampled stall, as the interface states.
+     - ``stalls`` (exact stall latency); placed timing of the stall paths at SS
+   * - R4
+     - A fabric reset returns the request toggle to 0 while the main side's copy is 1, so the
+       main side writes a stale word to all 48 SRAMs during decoding. A main reset replays the
+       last write or drops a new one while reporting it done.
+     - high
+     - Each reset reaches the other domain through a reset synchronizer and resets every
+       crossing register. MAIN_RESET makes the slave refuse codebook writes. Minimum reset
+       lengths cover the other domain's synchronizer.
+     - ``resets``
+   * - R5
+     - After ENABLE is cleared, tiles in the buffer and slices are decoded for another 36 to
+       52 cycles, so a codebook write 10 ns later meets decoding.
+     - high
+     - The main domain reports IDLE only when disabled and empty. The slave answers a codebook
+       write with ERROR unless disabled and idle, and the main side drops and flags a word that
+       finds it busy.
+     - ``codebook``
+   * - R6
+     - A two-flop synchronizer on ``hresetn`` keeps the slave deaf for two cycles in which the
+       master may already write. ``wb_ready`` with only a synchronous reset stays high at the
+       first edge of a reset, so a beat is counted by the sender and dropped.
+     - high
+     - The fabric domain uses ``hresetn`` directly. ``wb_ready`` and ``eng_valid`` are gated by
+       the main reset synchronizer's asynchronously asserted output.
+     - ``resets``
+   * - R7
+     - With back-to-back AHB writes the staging register changes 2.0 ns after the toggle,
+       inside the main side's capture window of 1.4 to 2.7 ns.
+     - medium
+     - A holding register loaded only when a word is complete and not rewritten until the
+       acknowledge. The slave inserts wait states meanwhile.
+     - ``codebook`` (all 512 entries back to back at several clock phases, read back through
+       decoding)
+   * - R8
+     - Port numbering that restarts at each matrix leaves ports idle at boundaries.
+     - medium
+     - Not adopted as proposed. Numbering that ran on across matrices would make the deal
+       order equal the port order, and the engine needs each matrix's first tile on port 0.
+       The idle at boundaries is stated in the specification.
+     - ``boundaries`` (matrices of 1 to 7 and 6R+4 tiles, idle no longer than the convention
+       requires)
+   * - R9
+     - ECO 2's rule loses tile framing after one overrun: a lost beat 0 followed by a beat 1
+       that finds an entry makes every later tile out of two halves.
+     - medium
+     - The base counts beats at the pins, allocates an entry only on beat 0 and drops a beat 1
+       whose beat 0 was lost. ECO 2 only changes which beats count.
+     - ECO 2 testbench run (later); unreachable in the base
+   * - R10
+     - Alternating VDD and VSS bumps on one 50 um grid give each rail a bump per 5,000 um2,
+       which reads 2.6 to 5.4% of drop at the top alone.
+     - high
+     - Bumps on a 35 um checkerboard, sources as points across each pad on M9, M8 and M9
+       straps sized from a TT power estimate. The split is 0.5% in the slice and 2.5% at the
+       top.
+     - IR drop at both levels in the first full sign-off run
+   * - R11
+     - A 30 um north strip has about 777 usable M4 and M6 tracks for 768 crossing wires plus
+       local wiring, and M2 is too slow for 536 um wires.
+     - medium
+     - North strip about 40 um without standard-cell M6 straps. Outline from the trial
+       netlist, aspect 2.5:1 to 3.5:1.
+     - global-route overflow map of the top; the floorplan check script (aspect)
+   * - R12
+     - ``eng_row`` registers sit behind clock gates and ``eng_stall``, ``wb_ready`` and
+       ``eng_valid`` do not. An ICG adds 18 to 38 ps at SS, and a trunk of its own left gated
+       branches 84 ps apart.
+     - medium
+     - The ungated port leaves are padded by a gate's delay after the tree, the gated nets are
+       listed for the tree builder, and port-register skew is measured at each corner before
+       routing.
+     - the skew script at clock tree synthesis; the sign-off's clocks check

@@ -1,0 +1,419 @@
+=====================================
+eosphorite-wdec design specification
+=====================================
+
+The decoder turns trellis-coded weight tiles into rows of BF16 weights for one matrix
+engine. A tile of 16 x 16 weights arrives from the weight buffer as a 512-bit code word and
+sixteen BF16 row scales. Six decoder slices work side by side. Each slice decodes one tile at
+a time and emits one 256-bit row (sixteen weights) per cycle, so the block delivers 96 weights
+per cycle at 1.47 GHz. An output crossbar puts the rows onto the engine's six row ports in
+tile order. An AHB-Lite slave on the fabric clock holds the configuration and status and
+loads the codebook.
+
+The ports and registers are specified in the interface document (doc/interface.rst), which
+also gives the outcome wherever two requests meet.
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module and sign-off level
+     - ``wdec``
+   * - partition module and sign-off level
+     - ``wdec_slice``, instances ``u_slice0`` to ``u_slice5``
+   * - main clock and reset
+     - ``clk`` (680 ps), ``rst_n``
+   * - fabric clock and reset
+     - ``hclk`` (2.0 ns, asynchronous to ``clk``), ``hresetn``
+   * - modes
+     - ``func``; ``shift`` with both clocks at 10 ns and ``scan_en`` high
+   * - codebook SRAM
+     - ``fakeram_256x64``, only inside the wrapper ``codebook_ram``
+   * - sizing parameter
+     - ``LANES`` in ``wdec_pkg``, lanes per slice, 4 or 8 (one SRAM per lane)
+
+SRAMs, clock gates and synchronizers stand behind the wrappers ``codebook_ram``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+Function
+========
+
+Tile format
+-----------
+
+A tile has a code word ``code[511:0]`` and sixteen BF16 scales, one per row. It crosses the
+384-bit link in two beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - ``wb_data`` bits
+     - content
+   * - 0
+     - 383:0
+     - ``code[383:0]``
+   * - 1
+     - 127:0
+     - ``code[511:384]``
+   * - 1
+     - 128 + 16r + 15 : 128 + 16r
+     - scale of row r, r = 0 to 15
+
+``wb_last`` is high on both beats of the last tile of a matrix. The decoder reads it with
+beat 1 only.
+
+Trellis steps and the hash
+--------------------------
+
+The code word is read as a tail-biting bitshift trellis. Step t (t = 0 to 127) takes the
+16-bit state ``s[15:0]`` whose bit i is ``code[(4t + i) mod 512]``. Steps 125 to 127 therefore
+wrap round to the low bits of the code word.
+
+Each state is hashed by squaring. With ``p = s * s`` as a 32-bit unsigned product, the codebook
+index is ``p[24:16]`` (9 bits) and the sign bit is ``p[15]``, the bit just below the index.
+
+Codebook
+--------
+
+The trained codebook has 512 entries of 32 bits. Entry e holds two BF16 weights,
+``{w1[15:0], w0[15:0]}``. Every lane owns one ``fakeram_256x64`` that holds the whole codebook:
+SRAM word a (0 to 255) is ``{entry 2a+1, entry 2a}``, so entry 2a sits in bits 31:0.
+
+A lane reads word ``index[8:1]`` and takes the entry in bits 63:32 when ``index[0]`` is 1,
+else the entry in bits 31:0.
+
+Select and sign
+---------------
+
+Step t gives tile weights 2t and 2t+1. Weight 2t is the entry's ``w0``. Weight 2t+1 is the
+entry's ``w1``, with its sign bit inverted when the hash's sign bit is 1. Negation of a BF16
+value is the inversion of bit 15 and applies to every encoding, NaN included.
+
+ECO 1 later changes this rule: both weights are inverted when the state's top bit ``s[15]``
+is set. The base design keeps the select and sign stage at two or three gates so that the
+change still fits the four gates that the read cycle allows.
+
+Rows and scaling
+----------------
+
+Weight k of a tile lies in row ``k / 16`` and column ``k mod 16``. Row r carries the products
+``weight(16r + c) x scale_r`` for c = 0 to 15, with column c in bits ``16c + 15 : 16c`` of the
+256-bit row.
+
+BF16 product
+------------
+
+The product of a weight and a row scale is rounded to nearest, ties to even. BF16 has one sign
+bit, eight exponent bits (bias 127) and seven fraction bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operands
+     - result
+   * - either operand NaN, or infinity times zero
+     - ``0x7FC0``
+   * - infinity times a nonzero finite value or infinity
+     - infinity, sign the XOR of the operands' signs
+   * - zero times a finite value
+     - zero, sign the XOR of the signs
+   * - two normal values
+     - rounded product as below
+
+An operand whose exponent field is 0 counts as zero, subnormal or not. For two normal values
+the 8-bit significands (with the hidden bit) are multiplied exactly. The 16-bit product is
+normalized to 8 significant bits and rounded to nearest even, with a guard bit and a sticky
+bit over all lower bits. A carry out of the rounding renormalizes the significand. The
+exponent is ``E = e1 + e2 - 127``, plus one when the exact product is 2 or more and plus one
+more when the rounding carries out. A result with ``E >= 255`` becomes infinity and one with
+``E <= 0`` becomes zero, each with the XOR sign. No subnormal result is produced.
+
+Port convention
+---------------
+
+Tile k of a matrix (counted from 0) is delivered on engine port ``k mod 6``, so the engine
+finds the first tile of every matrix on port 0. Each port delivers its tiles in order, and
+each tile as 16 consecutive rows, row 0 first. A matrix ends with the tile whose beats carry
+``wb_last``, and the next tile starts a new matrix on port 0.
+
+Tiles are dealt round robin to the slices, and the deal pointer runs on across matrices. A
+matrix that begins at slice s is therefore rotated by s, and the crossbar undoes the rotation.
+Within a matrix every port keeps one source slice, and the decoder adds no bubble between the
+tiles of one port.
+
+When a matrix's tile count n is not a multiple of six, ports 0 to ``(n mod 6) - 1`` carry one
+tile more than the others. The next matrix's tile 0 goes to port 0 and can start only when
+port 0 has issued its last row, so ports ``n mod 6`` to 5 idle for up to one tile time (16
+cycles at eight lanes) at the boundary. This idle follows from the port convention, not from
+the decoder.
+
+Units and pipeline
+==================
+
+Ingress (top)
+-------------
+
+The south input register takes ``wb_valid``, ``wb_data`` and ``wb_last`` at the pins. A beat
+is transferred in each cycle with ``wb_valid`` and ``wb_ready`` both high. A beat counter at
+the pins tells beat 0 from beat 1. The tile buffer has four entries of two beats. An entry is
+allocated by beat 0 only and freed when the dispatcher has put its beat 1 on the load bus.
+A beat 1 whose beat 0 was lost is dropped, so that a lost beat cannot shift the framing of
+later tiles. In the base design no beat is lost, because ``wb_ready`` promises an entry.
+
+``wb_ready`` comes from a register. It is high while at least one entry is free and decoding
+is enabled, or while a tile whose beat 0 was taken waits for its beat 1. It is ANDed with the
+main reset synchronizer's output, so it falls with ``rst_n``. The free-entry count is a
+register of its own, because ECO 2 changes the threshold. The ingress and tile buffer do not
+stall. They fill, and ``wb_ready`` falls.
+
+Dispatch (top)
+--------------
+
+The dispatcher deals tiles round robin to the slices over a shared load bus along the south
+strip. The bus carries one beat per cycle, with a beat index and one valid line per slice, so
+a tile takes two bus cycles. A tile goes to the next slice in turn as soon as that slice has a
+free tile buffer. The port tag of a tile is its index within the matrix modulo six.
+
+The dispatcher also decides when each loaded tile starts. It issues starts in deal order, at
+most one per cycle, with a start strobe and the tile's port tag on the slice's south pins.
+It keeps a counter for each slice and for each port. A tile may start when its slice has
+issued the last step of its previous tile and when its port's previous tile, in whatever
+slice, has issued its last step. Both are known without feedback from the north, because a
+tile takes exactly ``128 / LANES`` unstalled cycles after its start (16 at eight lanes). Every
+slice has the same depth and the stall halts them all on the same edge, so a tile may start
+in the cycle after its port's previous tile issued its last step and the port still sees its
+rows in order and back to back. The start strobe is held while the pipeline is stalled. A
+start may come in the cycle in which the tile's beat 1 is on the load bus, and the slice then
+takes beat 1 from the bus.
+
+Decoder slice (partition, six instances)
+----------------------------------------
+
+Each slice holds two tiles in its tile buffers and decodes a third. On a start, the oldest
+buffered tile moves into the rotating code register and the scale register. The code register
+rotates right by ``4 x LANES`` bits per unstalled cycle, so lane j always reads the state at
+taps ``[4j + 15 : 4j]`` and the tail-biting wrap needs no barrel shifter. In the c-th issue
+cycle lane j works on step ``LANES x c + j``. The scale register shifts by one BF16 value per
+row.
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+
+   * - stage
+     - register
+     - work
+   * - 1
+     - rotating code register
+     - 16-bit state at the lane's taps
+   * - 2
+     - hash 1
+     - partial products of ``s * s``
+   * - 3
+     - hash 2
+     - sum, keeping ``p[24:15]``
+   * - 4
+     - address
+     - ``index[8:1]`` straight into the SRAM, ``index[0]`` and the sign alongside
+   * - 5
+     - SRAM
+     - read (clock to output 218 ps, 240 ps with the 10% derate of a typical-only view)
+   * - 6
+     - select and sign
+     - pair select by ``index[0]`` and the sign of the second weight
+   * - 7
+     - scale 1
+     - significand product and exponent sum of both weights
+   * - 8
+     - scale 2
+     - normalization, rounding, special values
+   * - 9
+     - row register
+     - ``2 x LANES`` products at the north edge, with the one-hot valid per port
+
+At eight lanes a row is complete in every issue cycle. At four lanes the row register collects
+two issue cycles and shows a row every second cycle.
+
+The SRAM clock is gated with the read stage, so the word read before a halt is still at the
+SRAM's output when the pipeline resumes. Its chip enable is high in every cycle in which the
+gated clock runs, and the design never relies on read data after a cycle with it low.
+
+Crossbar and port registers (top)
+---------------------------------
+
+The slices' row registers feed the port registers through one cycle of wire and 6:1 AND-OR
+selection. A row register's one-hot valid selects the port, so no decoding is needed at the
+top. The port registers sit under the north pins, because the 65% output budget leaves 238 ps
+from the clock edge to the pin.
+
+The north edge holds 16 word groups. Group w holds word w of all six ports, that is
+``eng_row[256p + 16w + 15 : 256p + 16w]`` for p = 0 to 5. Slice s's word w therefore travels to
+one group only.
+
+Engine stall
+------------
+
+``eng_stall`` is registered at its pin. Copies of that register stand in the south strip
+beside each slice's pins, beside the dispatcher, and in the north strip, so that every leg of
+the path has a full cycle. From these copies every pipeline stage halts on the same edge, at
+the top and in the slices.
+
+If ``eng_stall`` is first sampled high at edge E, the pipeline still advances at edges E and
+E + 1 and is halted from edge E + 2. ``eng_valid`` can therefore be high in the two cycles that
+follow edge E, and the engine must take those rows. From edge E + 2 the port registers' valid
+bits are cleared instead of held, because a row is transferred whenever ``eng_valid`` is high.
+If ``eng_stall`` is first sampled low again at edge F, the pipeline advances again from edge
+F + 2, and the held rows follow in order, none lost or repeated.
+
+Latency
+-------
+
+A tile that finds its slice idle and nothing ahead of it shows its first row 14 cycles after
+its first beat, against the limit of 16. Cycle 0 is the cycle in which beat 0 is transferred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - two beats into the input register
+     - 2
+   * - tile buffer, and the load bus to the slice's buffer (beat 1 bypassed at the start)
+     - 2
+   * - slice, stages 1 to 9
+     - 9
+   * - crossbar to the port register
+     - 1
+   * - total
+     - 14
+
+Memories
+========
+
+Each lane owns one ``fakeram_256x64`` (16.72 x 42.0 um, single port, every pin on one long
+edge on M4). Eight lanes give eight SRAMs a slice and 48 in the block. The kit's simulation
+model ORs writes and drives X after a cycle with ``ce_in`` low. The project's own model
+(rtl/model/fakeram_256x64.sv) follows the LEF and Liberty instead. At a rising edge with
+``ce_in`` high it writes ``wd_in`` when ``we_in`` is high and loads ``rd_out`` with the old word.
+With ``ce_in`` low nothing changes. ``rd_out`` changes only at a rising clock edge.
+
+Codebook writes reach every SRAM of every slice at once, through the broadcast port on each
+slice (``cb_we``, ``cb_addr``, ``cb_wdata``), which is registered at the slice's input and then
+takes over the SRAMs' address and data pins for one cycle. The top writes only while decoding
+is disabled and every slice is idle, so writes and decoding never meet.
+
+SRAM inputs need 50 ps of hold (55 ps with the derate). The SRAMs' clock pins take a gated tap
+about 60 ps earlier than the lane registers, so hold is met by skew and the read path gains
+the same time. The gate on that tap has 60 ps less for its enable.
+
+Clocks, resets and scan
+=======================
+
+Clocks
+------
+
+``clk`` runs at 680 ps and ``hclk`` at 2.0 ns, asynchronous to each other. Every mode is timed
+at SS (0.63 V, 100 C) for setup and hold, and at FF for hold, with 5% on-chip variation and
+20 ps setup and 8 ps hold uncertainty. The ``shift`` mode runs both clocks at 10 ns with
+``scan_en`` high.
+
+The main clock enters at the south center. The top builds a balanced trunk to the six slice
+clock pins and its own registers, and balances its registers against the slices' insertion
+delay from their timing views. Port registers stay within 30 ps of the mean arrival. The
+ungated port registers (``eng_valid``, ``wb_ready``, the stall pin register) are padded by a
+clock gate's delay after the tree.
+
+Clock gates are instantiated through ``clock_gate`` around the ASAP7 ICG, one per pipeline
+stage group, enabled by the stage's valid and the stall, with ``scan_en`` as test enable.
+
+Resets
+------
+
+No ASAP7 scan flop has an asynchronous reset, so registers use synchronous resets and
+datapath registers have none. The main domain takes its reset from ``reset_sync`` on
+``rst_n``, whose output falls with ``rst_n`` and rises two ``clk`` edges after it. The fabric
+domain uses ``hresetn`` directly as a synchronous reset, because AHB releases it synchronously
+to ``hclk``. Each reset reaches the other domain through a ``reset_sync`` of that domain, and
+every register of a crossing is reset by either. The effects of each reset alone and the
+minimum lengths are given in the interface document.
+
+Crossings
+---------
+
+Single control bits cross through ``sync_2ff``. The configuration and the codebook word cross
+from the fabric domain as data held in a register behind a synchronized toggle, and the
+acknowledge returns the same way. Status returns from the main domain by the same scheme.
+
+Scan
+----
+
+Scan is full. Chains stay inside one clock domain, hold at most about 1,000 flops, and never
+end on a synchronizer's first stage. Each slice has five chains (``scan_in[4:0]``,
+``scan_out[4:0]``). The top brings out 38 chains: chain ``5s + c`` is chain c of slice s, chains
+30 to 36 are the top's main-domain chains and chain 37 is its fabric-domain chain.
+
+Floorplan
+=========
+
+.. note::
+
+   The figures of this section are derived from the trial netlist in the section Size below.
+
+Slice
+-----
+
+The outline is a rectangle 1:2 (width to height). Eight SRAMs stand in two columns of four
+along the west and east core edges, flush with them, pins facing the center (the west column
+mirrored). The tile buffers and the rotating register sit at the south center. The hash,
+select, sign and scale logic of lanes 0 to 3 sits beside the west column and of lanes 4 to 7
+beside the east column, close to each SRAM's pins. The row register and its pins are at the
+north center. Every input pin is on the south edge and every output pin on the north edge.
+Signals use M1 to M6, and the supply pins are M6 straps. Standard-cell utilization is 56%
+(cell area over core area less SRAM area), because the logic is wire-bound.
+
+Top
+---
+
+The six slices stand in one row at equal pitch, channels of 12 um at most, each instance N or
+FN. The south strip holds the input register, tile buffer, dispatch and the east-west load
+bus. The north strip holds the crossbar and the port registers. The west column holds the AHB
+slave, the crossings and the codebook holding register. Top signals use M1 to M7, and M8 and
+M9 carry the power mesh, joined to the slices' M6 straps through M7.
+
+The crossbar carries 1,536 bits past the middle of the block for a rotation by three. With
+the ports pinned by word column, slice s's word w travels to group w only, and 768 wires
+cross the middle. The horizontal layers M4 and M6 give about 36 tracks per um. After power
+straps and the router's derate a 30 um strip keeps about 777 usable tracks, which is too few
+with the local wiring of the groups, so the north strip is about 40 um and carries no
+standard-cell M6 straps.
+
+Power and IR drop
+=================
+
+The 3% static IR limit per rail is shared as 0.5% inside a slice, fed at its M6 pins, and 2.5%
+at the top, from the bumps to the slice pins. Both are computed at the TT corner with 5 mW
+added for every codebook SRAM. The 48 SRAMs alone give 240 mW.
+
+The top is fed from flip-chip bumps over it. VDD and VSS bumps alternate on a 35 um
+checkerboard, so each rail has a bump every 50 um along the diagonals. The sign-off power
+sources are points across each bump's pad on the M9 straps. The M8 and M9 straps are sized
+from a TT power estimate that includes logic.
+
+Size
+====
+
+.. note::
+
+   Filled in from the first synthesis of both levels.
+
+Performance
+===========
+
+At eight lanes each slice emits a row of 16 weights per cycle, so the block gives 96 weights
+per cycle, 2 per lane per cycle. The link supplies one tile every two cycles, and the six
+slices consume one tile every 16/6 cycles, so the link is not the limit. The testbench reports
+``FIGURE weights_per_lane_cycle`` from one long matrix and ``FIGURE first_row_latency_cycles``.
