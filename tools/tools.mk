@@ -1,0 +1,20 @@
+# tool commands of the flow; the Makefile names only these variables
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+
+SYNTH_EFFORT ?= medium
+
+# synthesis: tools/synth.tcl reads its inputs from the environment
+SYNTH = THREADS=$(THREADS) LIB_DIR=$(LIB_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(GATESYN) --run-record $(B)/1_synth.record.json tools/synth.tcl
+
+# place and route: one session a stage, each script ends by writing its database
+PNR = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) \
+	$(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
+
+# version record for tools/README.rst
+TOOL_VERSIONS = { $(GATESYN) --version; $(LAYPNR) -version; }
