@@ -1,0 +1,92 @@
+{
+  "top": "wdec",
+  "files": [
+    "rtl/wdec_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/codebook_ram.sv",
+    "rtl/slice_bf16_mul.sv",
+    "rtl/slice_codebook_input.sv",
+    "rtl/slice_control.sv",
+    "rtl/slice_hash.sv",
+    "rtl/slice_lane.sv",
+    "rtl/slice_row.sv",
+    "rtl/slice_select.sv",
+    "rtl/slice_tile_buffer.sv",
+    "rtl/slice_window.sv",
+    "rtl/wdec_slice.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/cdc_handshake.sv",
+    "rtl/top_ahb_slave.sv",
+    "rtl/top_codebook_write.sv",
+    "rtl/top_crossbar.sv",
+    "rtl/top_dispatch.sv",
+    "rtl/top_ingress.sv",
+    "rtl/top_stall.sv",
+    "rtl/top_status.sv",
+    "rtl/top_word_group.sv",
+    "rtl/wdec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "wdec_tb",
+    "files": [
+      "rtl/model/fakeram_256x64.sv",
+      "rtl/model/ICGx1_ASAP7_75t_L.sv",
+      "tb/wdec_ref_pkg.sv",
+      "tb/wdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/wdec_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wdec.mk",
+    "sdc": [
+      "constraints/wdec.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_weights_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+import math
+import os
+import re
+import sys
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+MARGIN = 1.08
+MACRO_GAP = 0.54
+PIN_LAYER_VERTICAL = "M5"
+PIN_LAYER_HORIZONTAL = "M4"
+PIN_DEPTH = 0.36
+
+# pin width, track pitch and track offset of each pin layer
+PIN_LAYERS = {"M4": (0.024, 0.048, 0.012), "M5": (0.024, 0.048, 0.012), "M7": (0.032, 0.064, 0.016)}
+
+
+def snap(value, grid):
+    return round(math.ceil(value / grid - 1e-9) * grid, 4)
+
+
+def on_grid(value, grid, offset=0.0):
+    return round(offset + round((value - offset) / grid) * grid, 4)
+
+
+def read_netlist(path):
+    netlist = {"macros": [], "ports": [], "cell_area": 0.0}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "macro":
+                netlist["macros"].append(
+                    {"name": fields[1], "master": fields[2],
+                     "width": float(fields[3]), "height": float(fields[4])})
+            elif fields[0] == "cell_area":
+                netlist["cell_area"] = float(fields[1])
+            elif fields[0] == "port":
+                netlist["ports"].append(
+                    {"name": fields[1], "direction": fields[2], "use": fields[3]})
+    return netlist
+
+
+def bus_key(name):
+    match = re.match(r"(.*?)\[(\d+)\]$", name)
+    if match:
+        return match.group(1), int(match.group(2))
+    return name, -1
+
+
+def instance_index(name, word):
+    match = re.search(word + r"\\?\[(\d+)\\?\]", name)
+    return int(match.group(1)) if match else None
+
+
+def spread(names, start, end, edge, layer, lines):
+    """Pins in the given order, evenly from start to end along a south or north edge."""
+    if not names:
+        return
+    width, track, offset = PIN_LAYERS[layer]
+    pitch = (end - start) / len(names)
+    if pitch < 3 * track:
+        raise SystemExit(f"{len(names)} pins do not fit between {start} and {end} um")
+    for index, name in enumerate(names):
+        x = on_grid(start + (index + 0.5) * pitch, track, offset)
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
+                     f"-location {{{x} {edge}}} -pin_size {{{width} {PIN_DEPTH}}}")
+
+
+def spread_vertical(names, start, end, edge, layer, lines):
+    """Pins in the given order, evenly from start to end along a west or east edge."""
+    if not names:
+        return
+    width, track, offset = PIN_LAYERS[layer]
+    pitch = (end - start) / len(names)
+    if pitch < 3 * track:
+        raise SystemExit(f"{len(names)} pins do not fit between {start} and {end} um")
+    for index, name in enumerate(names):
+        y = on_grid(start + (index + 0.5) * pitch, track, offset)
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
+                     f"-location {{{edge} {y}}} -pin_size {{{PIN_DEPTH} {width}}}")
+
+
+def write(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def slice_floorplan(netlist, settings):
+    utilization = settings["CORE_UTILIZATION"] / 100.0
+    aspect = settings["ASPECT"]
+    halo = settings["MACRO_HALO"]
+    srams = [macro for macro in netlist["macros"] if macro["master"].startswith("fakeram")]
+    lanes = len(srams)
+    sram_width = srams[0]["width"]
+    sram_height = srams[0]["height"]
+    sram_area = sum(macro["width"] * macro["height"] for macro in srams)
+
+    # die of the given aspect whose core less the SRAMs holds the cells at the utilization
+    core_area = netlist["cell_area"] / utilization + sram_area
+    b = -2 * MARGIN * (1 + aspect)
+    c = 4 * MARGIN * MARGIN - core_area
+    die_width = (-b + math.sqrt(b * b - 4 * aspect * c)) / (2 * aspect)
+    core_width = snap(die_width - 2 * MARGIN, SITE_WIDTH)
+    core_height = snap(aspect * die_width - 2 * MARGIN, ROW_HEIGHT)
+
+    # two columns of SRAMs, which set the height where the cells alone would not
+    per_column = lanes // 2
+    column_height = per_column * sram_height + (per_column - 1) * MACRO_GAP
+    bound = "utilization"
+    if column_height + 2 * ROW_HEIGHT > core_height:
+        bound = "sram_columns"
+        core_height = snap(column_height + 2 * ROW_HEIGHT, ROW_HEIGHT)
+        core_width = snap((core_height + 2 * MARGIN) / aspect - 2 * MARGIN, SITE_WIDTH)
+    free = core_width * core_height - sram_area
+    print(f"floorplan: core {core_width} x {core_height} um, set by {bound}; "
+          f"cells {netlist['cell_area']:.1f} um2 over {free:.1f} um2 free "
+          f"({100 * netlist['cell_area'] / free:.1f}%)")
+
+    die = (0.0, 0.0, round(core_width + 2 * MARGIN, 4), round(core_height + 2 * MARGIN, 4))
+    core = (MARGIN, MARGIN, round(MARGIN + core_width, 4), round(MARGIN + core_height, 4))
+    outline = [
+        f"initialize_floorplan -site asap7sc7p5t -die_area {{{' '.join(map(str, die))}}} "
+        f"-core_area {{{' '.join(map(str, core))}}}",
+        f"set floorplan_bound {bound}",
+    ]
+
+    # lanes 0 to LANES/2-1 along the west edge, mirrored so that their pins face the centre,
+    # the others along the east edge; lane order runs south to north in each column
+    macros = []
+    bottom = core[1] + (core_height - column_height) / 2
+    bottom = on_grid(bottom, ROW_HEIGHT, MARGIN)
+    for macro in srams:
+        lane = instance_index(macro["name"], "lane")
+        if lane is None:
+            raise SystemExit(f"no lane index in {macro['name']}")
+        row = lane % per_column
+        y = round(bottom + row * (sram_height + MACRO_GAP), 4)
+        if lane < per_column:
+            x, orient = core[0], "MY"
+        else:
+            x, orient = round(core[2] - sram_width, 4), "R0"
+        macros.append(f"place_macro -macro_name {{{macro['name']}}} -location {{{x} {y}}} "
+                      f"-orientation {orient}")
+    macros.append(f"set macro_halo {halo}")
+
+    # inputs on the south edge: control at the west, the load bus in the middle, codebook at
+    # the east; outputs on the north edge with the row in word order from west to east
+    groups = {}
+    for port in netlist["ports"]:
+        if port["use"] in ("POWER", "GROUND"):
+            continue
+        base, bit = bus_key(port["name"])
+        groups.setdefault(base, []).append((bit, port["name"], port["direction"]))
+    for members in groups.values():
+        members.sort()
+
+    def names(*bases):
+        return [name for base in bases for _, name, _ in groups.get(base, [])]
+
+    south_order = ["scan_en", "scan_in", "rst_n", "stall", "start", "start_port",
+                   "load_valid", "load_beat", "clk", "load_data", "cb_we", "cb_addr", "cb_wdata"]
+    north_order = ["row_data", "row_valid", "scan_out"]
+    placed = set(south_order) | set(north_order)
+    unplaced = [base for base in groups if base not in placed]
+    if unplaced:
+        raise SystemExit(f"no edge for ports {unplaced}")
+
+    pins = []
+    spread(names(*south_order), core[0], core[2], 0.0, PIN_LAYER_VERTICAL, pins)
+    spread(names(*north_order), core[0], core[2], die[3], PIN_LAYER_VERTICAL, pins)
+    return outline, macros, pins
+
+
+def main():
+    level, netlist_path, build = sys.argv[1:4]
+    netlist = read_netlist(netlist_path)
+    settings = {key: float(os.environ[key]) for key in
+                ("CORE_UTILIZATION", "ASPECT", "MACRO_HALO") if os.environ.get(key)}
+    if level == "wdec_slice":
+        outline, macros, pins = slice_floorplan(netlist, settings)
+    else:
+        from floorplan_top import top_floorplan
+        outline, macros, pins = top_floorplan(netlist, settings)
+    write(os.path.join(build, "2_1_outline.tcl"), outline)
+    write(os.path.join(build, "2_1_macros.tcl"), macros)
+    write(os.path.join(build, "2_1_pins.tcl"), pins)
+
+
+if __name__ == "__main__":
+    main()

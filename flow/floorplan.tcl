@@ -1,0 +1,53 @@
+source flow/lefs.tcl
+source flow/libraries.tcl
+set build $::env(BUILD_DIR)
+
+read_verilog $build/1_synth.v
+link_design $::env(TOP)
+read_sdc constraints/$::env(LEVEL).func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# what the floorplan script needs from the netlist
+set block [ord::get_db_block]
+set query [open $build/2_1_netlist.tsv w]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    if {[$master isBlock]} {
+        puts $query "macro\t[$inst getName]\t[$master getName]\t$width\t$height"
+    } else {
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
+}
+puts $query "cell_area\t$cell_area"
+foreach bterm [$block getBTerms] {
+    puts $query "port\t[$bterm getName]\t[$bterm getIoType]\t[$bterm getSigType]"
+}
+close $query
+
+# outline, macros and pins from the data flow
+exec python3 flow/floorplan.py $::env(LEVEL) $build/2_1_netlist.tsv $build >@ stdout
+source $build/2_1_outline.tcl
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+source $build/2_1_macros.tcl
+
+# the floorplan's own figures travel with the database
+odb::dbDoubleProperty_create $block synth_cell_area $cell_area
+
+# rows beside the macros are cut by the halo, and taps go every 25 um in a checkerboard
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $::env(MACRO_HALO) \
+    -halo_width_y $::env(MACRO_HALO)
+
+source flow/pdn_$::env(LEVEL).tcl
+pdngen
+
+source $build/2_1_pins.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+report_design_area
+write_db $build/2_1_floorplan.odb

@@ -1,0 +1,24 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# strips: rails on M1 and M2 and M5 straps, fed from the M8 and M9 mesh by stacked vias, so that
+# the north strip keeps M6 free for the crossbar
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# slices: M7 straps join their M6 supply pins to the M8 mesh
+# V6 cuts from the default array stand too close for the deck, so they get a wider pitch.
+define_pdn_grid -name slices -macro -cells wdec_slice -halo {0 0 0 0}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}

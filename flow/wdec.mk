@@ -1,0 +1,20 @@
+DESIGN_JSON := design.json
+BLACKBOXES := wdec_slice
+SLICE_VIEWS := $(BUILD)/wdec_slice/abstract
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(SLICE_VIEWS)/wdec_slice_ss.lib
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/wdec_slice.lef
+
+# floorplan
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+MACRO_HALO := 5.0
+SOUTH_STRIP := 25
+NORTH_STRIP := 40
+WEST_COLUMN := 25
+CHANNEL := 10
+
+# placement
+PLACE_DENSITY := 0.60
+
+# scan chains by clock: clock:first:last
+SCAN_PLAN := clk:30:36 hclk:37:37

@@ -1,0 +1,61 @@
+include = "signoff/wdec_slice.limits.toml"
+design = "designs/wdec_slice.json"
+
+[files]
+synth = "build/wdec_slice/1_synth.v"
+def = "build/wdec_slice/3_3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wdec_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wdec_slice.shift.sdc"]
+
+# port budgets of the slice, derived from the top (see constraints/wdec_slice.func.sdc)
+[[timing.port]]
+name = ["stall"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["rst_n", "load_*", "start*", "cb_*", "scan_in*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["row_*"]
+modes = ["func"]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/model/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
