@@ -1,0 +1,23 @@
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst_out_n
+);
+
+  logic meta_q;
+  logic sync_q;
+
+  // asserts with rst_n, releases on the second clock edge after it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_q <= 1'b0;
+      sync_q <= 1'b0;
+    end else begin
+      meta_q <= 1'b1;
+      sync_q <= meta_q;
+    end
+  end
+
+  assign rst_out_n = sync_q;
+
+endmodule
