@@ -52,11 +52,22 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency +hclk_phase_ns=1.1",
+      "+test=stalls +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +hclk_phase_ns=0.77",
+      "+test=codebook +seed=1",
+      "+test=codebook +seed=4 +hclk_phase_ns=1.45",
+      "+test=resets +seed=5",
+      "+test=resets +seed=6 +hclk_phase_ns=1.9",
+      "+test=ready +seed=1",
+      "+test=vectors +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/wdec_model.py",
