@@ -83,7 +83,8 @@
   "spec": "doc/plan.rst",
   "model": "model/wdec_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "wdec_slice"
   ],
   "platform": "asap7",
   "flow": {

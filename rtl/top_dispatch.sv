@@ -38,18 +38,15 @@ module top_dispatch
   logic [SLICES-1:0]                 start_ptr_q;
   logic [SLICES-1:0]                 start_q;
   logic [SLICES-1:0][2:0]            start_port_q;
-  logic [SLICES-1:0][COUNT_BITS-1:0] slice_count_q;
   logic [PORTS-1:0][COUNT_BITS-1:0]  port_count_q;
 
   logic [SLICES-1:0]                 deal_room;
   logic                              beat0_go;
   logic                              beat1_go;
   logic [SLICES-1:0]                 consume;
-  logic [SLICES-1:0][COUNT_BITS-1:0] slice_count_next;
   logic [PORTS-1:0]                  port_load;
   logic [PORTS-1:0][COUNT_BITS-1:0]  port_count_next;
   logic [PORTS-1:0]                  port_pending;
-  logic [SLICES-1:0]                 slice_free;
   logic [PORTS-1:0]                  port_free;
   logic [SLICES-1:0][2:0]            head_tag;
   logic [SLICES-1:0]                 candidate;
@@ -107,16 +104,6 @@ module top_dispatch
         end
       end
     end
-    for (int s = 0; s < SLICES; s++) begin
-      if (consume[s]) begin
-        slice_count_next[s] = COUNT_LOAD;
-      end else if (!stall && slice_count_q[s] != 0) begin
-        slice_count_next[s] = slice_count_q[s] - 1'b1;
-      end else begin
-        slice_count_next[s] = slice_count_q[s];
-      end
-      slice_free[s] = !start_q[s] && (slice_count_q[s] == 0 || (slice_count_q[s] == 1 && !stall));
-    end
     for (int p = 0; p < PORTS; p++) begin
       if (port_load[p]) begin
         port_count_next[p] = COUNT_LOAD;
@@ -131,15 +118,15 @@ module top_dispatch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_count_q <= '0;
       port_count_q <= '0;
     end else begin
-      slice_count_q <= slice_count_next;
       port_count_q <= port_count_next;
     end
   end
 
-  // starts in deal order, one per cycle, once the tile is complete and its slice and port are free
+  // starts in deal order, one per cycle, once the tile is complete and its port is free.
+  // a slice needs no counter of its own: among any seven tiles in deal order two share a port,
+  // and starts are in order, so a slice's next start comes at least ISSUE_CYCLES after its last
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       logic complete;
@@ -151,7 +138,7 @@ module top_dispatch
           head_port_free = 1'b1;
         end
       end
-      candidate[s] = queued_q[s] != 2'd0 && complete && slice_free[s] && head_port_free;
+      candidate[s] = queued_q[s] != 2'd0 && complete && head_port_free;
     end
   end
 
@@ -220,6 +207,6 @@ module top_dispatch
              || load_valid_q != '0
              || queued_q != '0
              || start_q != '0
-             || slice_count_q != '0;
+             || port_count_q != '0;
 
 endmodule

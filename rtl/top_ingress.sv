@@ -3,6 +3,7 @@ module top_ingress
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
   input  logic                 enable,
 
@@ -35,8 +36,10 @@ module top_ingress
   logic                  accept;
   logic                  allocate;
   logic                  keep;
-  logic                  phase_next;
-  logic [FREE_BITS-1:0]  free_next;
+  logic [FREE_BITS-1:0]  free_keep;
+  logic [FREE_BITS-1:0]  free_take;
+  logic                  ready_keep;
+  logic                  ready_take;
 
   logic                  in_valid_q;
   logic                  in_beat_q;
@@ -49,13 +52,17 @@ module top_ingress
   logic [ENTRIES-1:0]    last_q;
   logic [BEAT_BITS-1:0]  slot [ENTRIES][2];
 
-  // beat counter and allocation at the pins
-  assign wb_ready = ready_q && rst_n;
+  // beat counter and allocation at the pins; the next free count and ready are prepared for
+  // both outcomes of the handshake, so that wb_valid only selects between them
+  assign wb_ready = ready_q && port_rst_n;
   assign accept = wb_valid && wb_ready;
   assign allocate = accept && !phase_q && free_q != 0;
   assign keep = allocate || (accept && phase_q && !lost_q);
-  assign phase_next = phase_q ^ accept;
-  assign free_next = free_q - FREE_BITS'(allocate) + FREE_BITS'(release_entry);
+
+  assign free_keep = free_q + FREE_BITS'(release_entry);
+  assign free_take = free_q - FREE_BITS'(free_q != 0) + FREE_BITS'(release_entry);
+  assign ready_keep = free_keep != 0 && (enable || phase_q);
+  assign ready_take = phase_q ? free_keep != 0 && enable : free_take != 0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,9 +72,9 @@ module top_ingress
       free_q <= FREE_BITS'(ENTRIES);
       tail_q <= '0;
     end else begin
-      ready_q <= free_next != 0 && (enable || phase_next);
-      phase_q <= phase_next;
-      free_q <= free_next;
+      ready_q <= accept ? ready_take : ready_keep;
+      phase_q <= phase_q ^ accept;
+      free_q <= accept && !phase_q ? free_take : free_keep;
       if (accept) begin
         lost_q <= !phase_q && free_q == 0;
       end

@@ -26,15 +26,30 @@ module top_status
   localparam int DRAIN_BITS = $clog2(DRAIN_CYCLES + 1);
 
   logic                  active;
+  logic [SLICES-1:0]     row_any_q;
+  logic                  port_any_q;
   logic [DRAIN_BITS-1:0] drain_q;
   logic [EVENTS-1:0]     pending_q;
 
-  // idle detection
+  // idle detection; the row and port valids are registered first, because they come from
+  // across the whole block, and the drain count covers the extra cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_any_q <= '0;
+      port_any_q <= 1'b0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        row_any_q[s] <= row_valid[s] != '0;
+      end
+      port_any_q <= port_valid != '0;
+    end
+  end
+
   assign active = enable
                || !ingress_empty
                || dispatch_busy
-               || row_valid != '0
-               || port_valid != '0;
+               || row_any_q != '0
+               || port_any_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

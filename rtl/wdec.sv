@@ -35,6 +35,10 @@ module wdec
   localparam int SLICE_SCAN = SLICES * SLICE_CHAINS;
 
   logic rst_main_n;
+  logic rst_ingress_port_n;
+  logic rst_engine_port_n;
+  logic hresetn_q;
+  logic [SLICES-1:0] rst_slice_q;
   logic rst_fabric_main_n;
   logic rst_main_fabric_n;
   logic rst_cross_main_n;
@@ -93,9 +97,15 @@ module wdec
     .rst_out_n (rst_main_n)
   );
 
+  // hresetn is registered on hclk first, so that the crossing into the main domain starts at a
+  // register and the port keeps the AHB budget
+  always_ff @(posedge hclk) begin
+    hresetn_q <= hresetn;
+  end
+
   reset_sync u_reset_fabric_main (
     .clk       (clk),
-    .rst_n     (hresetn),
+    .rst_n     (hresetn_q),
     .rst_out_n (rst_fabric_main_n)
   );
 
@@ -105,6 +115,25 @@ module wdec
     .rst_out_n (rst_main_fabric_n)
   );
 
+  // own copies of the main reset synchronizer for the port gates, which the main one, with
+  // the whole domain behind it, is too slow to drive
+  reset_sync u_reset_ingress_port (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rst_out_n (rst_ingress_port_n)
+  );
+
+  reset_sync u_reset_engine_port (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rst_out_n (rst_engine_port_n)
+  );
+
+  // a reset copy for each slice, beside its pins in the south strip
+  always_ff @(posedge clk) begin
+    rst_slice_q <= {SLICES{rst_main_n}};
+  end
+
   assign rst_cross_main_n = rst_main_n && rst_fabric_main_n;
   assign rst_cross_fabric_n = hresetn && rst_main_fabric_n;
 
@@ -112,6 +141,7 @@ module wdec
   top_ingress u_ingress (
     .clk           (clk),
     .rst_n         (rst_main_n),
+    .port_rst_n    (rst_ingress_port_n),
     .scan_en       (scan_en),
     .enable        (enable_main),
     .wb_valid      (wb_valid),
@@ -159,7 +189,7 @@ module wdec
   // decoder slices
   wdec_slice u_slice0 (
     .clk        (clk),
-    .rst_n      (rst_main_n),
+    .rst_n      (rst_slice_q[0]),
     .stall      (stall_slice[0]),
     .load_valid (load_valid[0]),
     .load_beat  (load_beat),
@@ -178,7 +208,7 @@ module wdec
 
   wdec_slice u_slice1 (
     .clk        (clk),
-    .rst_n      (rst_main_n),
+    .rst_n      (rst_slice_q[1]),
     .stall      (stall_slice[1]),
     .load_valid (load_valid[1]),
     .load_beat  (load_beat),
@@ -197,7 +227,7 @@ module wdec
 
   wdec_slice u_slice2 (
     .clk        (clk),
-    .rst_n      (rst_main_n),
+    .rst_n      (rst_slice_q[2]),
     .stall      (stall_slice[2]),
     .load_valid (load_valid[2]),
     .load_beat  (load_beat),
@@ -216,7 +246,7 @@ module wdec
 
   wdec_slice u_slice3 (
     .clk        (clk),
-    .rst_n      (rst_main_n),
+    .rst_n      (rst_slice_q[3]),
     .stall      (stall_slice[3]),
     .load_valid (load_valid[3]),
     .load_beat  (load_beat),
@@ -235,7 +265,7 @@ module wdec
 
   wdec_slice u_slice4 (
     .clk        (clk),
-    .rst_n      (rst_main_n),
+    .rst_n      (rst_slice_q[4]),
     .stall      (stall_slice[4]),
     .load_valid (load_valid[4]),
     .load_beat  (load_beat),
@@ -254,7 +284,7 @@ module wdec
 
   wdec_slice u_slice5 (
     .clk        (clk),
-    .rst_n      (rst_main_n),
+    .rst_n      (rst_slice_q[5]),
     .stall      (stall_slice[5]),
     .load_valid (load_valid[5]),
     .load_beat  (load_beat),
@@ -283,7 +313,7 @@ module wdec
     .port_row   (port_row)
   );
 
-  assign eng_valid = port_valid & {PORTS{rst_main_n}};
+  assign eng_valid = port_valid & {PORTS{rst_engine_port_n}};
   assign eng_row = port_row;
 
   // main-domain idle and status
