@@ -130,7 +130,10 @@ Engine ports
 ------------
 
 Port p carries a row whenever ``eng_valid[p]`` is high, and the engine must take it. Each port
-delivers its tiles in the order of the port convention, 16 rows a tile, row 0 first.
+delivers its tiles in the order of the port convention, 16 rows a tile, row 0 first. While
+``eng_valid[p]`` is low, port p's ``eng_row`` bits hold the last row that the port carried, because
+the port registers are clock gated. Their value before the first row after a reset is not
+defined.
 
 ``eng_stall`` is sampled at every rising edge. If it is first sampled high at edge E,
 ``eng_valid`` may still be high in the two cycles that follow edge E, and is low from the

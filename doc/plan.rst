@@ -181,10 +181,12 @@ free tile buffer. The port tag of a tile is its index within the matrix modulo s
 
 The dispatcher also decides when each loaded tile starts. It issues starts in deal order, at
 most one per cycle, with a start strobe and the tile's port tag on the slice's south pins.
-It keeps a counter for each slice and for each port. A tile may start when its slice has
-issued the last step of its previous tile and when its port's previous tile, in whatever
-slice, has issued its last step. Both are known without feedback from the north, because a
-tile takes exactly ``128 / LANES`` unstalled cycles after its start (16 at eight lanes). Every
+It keeps a counter for each port. A tile may start when its port's previous tile, in
+whatever slice, has issued its last step. That is known without feedback from the north,
+because a tile takes exactly ``128 / LANES`` unstalled cycles after its start (16 at eight
+lanes). A slice needs no counter of its own. A slice's next tile is six tiles later in deal
+order, and among any seven consecutive tiles two share a port, so with starts in deal order
+the slice's next start comes at least one tile time after its last. Every
 slice has the same depth and the stall halts them all on the same edge, so a tile may start
 in the cycle after its port's previous tile issued its last step and the port still sees its
 rows in order and back to back. The start strobe is held while the pipeline is stalled. A
@@ -359,9 +361,7 @@ end on a synchronizer's first stage. Each slice has five chains (``scan_in[4:0]`
 Floorplan
 =========
 
-.. note::
-
-   The figures of this section are derived from the trial netlist in the section Size below.
+The figures of this section are derived from the trial netlist in the section Size below.
 
 Slice
 -----
@@ -406,9 +406,52 @@ from a TT power estimate that includes logic.
 Size
 ====
 
-.. note::
+The first synthesis of both levels, with every register of the RTL kept and LVT cells at
+the SS corner, gave the counts below (cells include clock gates, buffers and ties).
 
-   Filled in from the first synthesis of both levels.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - LANES
+     - cells
+     - registers
+     - cell area, SRAMs included (um2)
+   * - slice
+     - 8
+     - 13,656
+     - 4,285
+     - 7,783
+   * - slice
+     - 4
+     - 9,556
+     - 3,521
+     - 4,403
+   * - top, slices excluded
+     - 8
+     - 16,067
+     - 5,842
+     -
+
+Eight lanes come nearest the estimate of 40,000 cells a slice, so ``LANES`` is 8. The top's
+own logic depends on ``LANES`` only through the width of the port counters and was not
+synthesized at four lanes.
+
+Both levels are far below the estimates (40,000 a slice and 30,000 at the top). The estimate
+assumed about twice the logic per lane. The lanes need no wide datapath beyond the squarer and
+two 8 x 8 significand multipliers, and most registers are the tile buffers. The planned size is
+therefore corrected to about 14,000 cells a slice and 16,000 at the top, about 98,000 cells for
+the block before clock trees and repair, with 48 SRAMs.
+
+The smaller logic changes the slice's floorplan. At 56% standard-cell utilization the slice's
+core would be about 69 x 137 um, and the SRAMs alone would cover 60% of it. A column of four
+SRAMs needs about 170 um, so the 1:2 outline is set by the SRAM columns instead, at 86.3 x
+172.5 um, and the standard-cell utilization is about 26%. No arrangement of eight SRAMs with
+their pins reachable fits the smaller outline. The 56% target is listed as open.
+
+The top's outline follows from the slices and the strips: six slices at a pitch of 96.3 um
+(channels of 10.0 um), a west column of 25 um, a south strip of 25 um and a north strip of 40
+um give 600.2 x 239.8 um, an aspect ratio of 2.50:1.
 
 Performance
 ===========
