@@ -1,27 +1,41 @@
 LEVEL ?= wdec_slice
 BUILD ?= build
 THREADS ?= 8
+CLOCK ?= clk
 B = $(BUILD)/$(LEVEL)
 
 include tools/tools.mk
 include flow/$(LEVEL).mk
 
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
+CELL_LEFS = $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS = $(foreach flavor,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 MACRO_LIBS_SS = $(MACRO_LIBS)
 MACRO_LIBS_FF = $(subst _ss.lib,_ff.lib,$(MACRO_LIBS))
+MACRO_LIBS_TT = $(subst _ss.lib,_tt.lib,$(MACRO_LIBS))
 STAMP = python3 flow/stamp.py
+PYTHON_EXE ?= python3
+MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py
 
-export LEVEL THREADS PLATFORM_DIR LIB_DIR MACRO_LEFS MACRO_LIBS MACRO_LIBS_SS MACRO_LIBS_FF
+export LEVEL THREADS PLATFORM_DIR LIB_DIR MACRO_LEFS MACRO_LIBS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT
 export CORE_UTILIZATION ASPECT MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SOUTH_STRIP NORTH_STRIP WEST_COLUMN CHANNEL PLACE_DENSITY SCAN_PLAN
+export CTS_MAX_SKEW CTS_OPTIONS GATE_SPAN SRAM_CLOCK_LEAD PORT_CLOCK_PAD PORT_CLOCK_PAD_LEAST HOLD_MARGIN
+export CLOCK MAX_PORT_SKEW LEAD_LEAST LEAD_MOST MAX_BALANCE
 export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad abstract clean-level FORCE
+.PHONY: synth floorplan place cts grt route final gds early check-floorplan check-floorplan-bad abstract \
+	signoff power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_1_floorplan.odb
 place: $(B)/3_3_place.odb
+cts: $(B)/4_1_cts.odb
+grt: $(B)/5_1_grt.odb
+route: $(B)/5_2_route.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
 
 # each stage runs again when the content of one of its inputs changes; the stamps hold the hashes
 $(B)/1_synth.stamp: FORCE
@@ -66,6 +80,54 @@ $(B)/3_3_place.odb: $(B)/3_3_place.stamp
 	$(PNR) -log $(B)/3_3_place.log flow/detail_place.tcl > /dev/null
 	@grep -A12 "^placed timing" $(B)/3_3_place.log
 
+$(B)/4_1_cts.stamp: $(B)/3_3_place.odb FORCE
+	@$(STAMP) $@ $(B)/3_3_place.odb flow/clock_tree.tcl flow/open_stage.tcl $(wildcard flow/clock_tree_$(LEVEL).tcl) \
+		CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_OPTIONS="$(CTS_OPTIONS)" GATE_SPAN=$(GATE_SPAN) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) PORT_CLOCK_PAD=$(PORT_CLOCK_PAD) \
+		PORT_CLOCK_PAD_LEAST=$(PORT_CLOCK_PAD_LEAST) HOLD_MARGIN=$(HOLD_MARGIN)
+
+$(B)/4_1_cts.odb: $(B)/4_1_cts.stamp
+	$(PNR) -log $(B)/4_1_cts.log flow/clock_tree.tcl > /dev/null
+	@grep -A2 "^clock tree timing" $(B)/4_1_cts.log
+
+$(B)/5_1_grt.stamp: $(B)/4_1_cts.odb FORCE
+	@$(STAMP) $@ $(B)/4_1_cts.odb flow/global_route.tcl flow/open_stage.tcl HOLD_MARGIN=$(HOLD_MARGIN)
+
+$(B)/5_1_grt.odb: $(B)/5_1_grt.stamp
+	$(PNR) -log $(B)/5_1_grt.log flow/global_route.tcl > /dev/null
+	@grep -A2 "^global route timing" $(B)/5_1_grt.log
+	@grep "Overflow\|^Total  " $(B)/5_1_grt.log | tail -2
+
+$(B)/5_2_route.stamp: $(B)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(B)/5_1_grt.odb flow/detail_route.tcl flow/open_stage.tcl HOLD_MARGIN=$(HOLD_MARGIN)
+
+$(B)/5_2_route.odb: $(B)/5_2_route.stamp
+	$(PNR) -log $(B)/5_2_route.log flow/detail_route.tcl > /dev/null
+	@grep "^router markers\|^antenna violations\|^wiring faults" $(B)/5_2_route.log
+	@grep -A2 "^routed timing" $(B)/5_2_route.log
+
+# fill, the DEF that sign-off reads, the netlist and the parasitics
+$(B)/6_final.stamp: $(B)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(B)/5_2_route.odb flow/finish.tcl flow/open_stage.tcl
+
+$(B)/6_final.odb: $(B)/6_final.stamp
+	$(PNR) -log $(B)/6_final.log flow/finish.tcl > /dev/null
+	@grep "^router markers" $(B)/6_final.log
+	@grep -A2 "^final timing" $(B)/6_final.log
+
+# layout of the cells from the kit's GDS; the SRAM has no layout in the kit and stays a black box
+$(B)/6_final.gds: $(B)/6_final.odb flow/merge_gds.py
+	$(MERGE_GDS) --def $(B)/6_final.def --top $(LEVEL) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--gds $(CELL_GDS) --blocks $(MACRO_GDS) --empty 'fakeram_.*' $@
+
+# the top's power sources: points on the M9 straps under each bump pad
+power-sources: $(B)/6_final.odb
+	python3 flow/bump_sources.py $(B)/6_final.def signoff/$(LEVEL)_power.toml
+
+# the level's sign-off, against this build's layout
+signoff: $(B)/6_final.gds $(if $(filter wdec,$(LEVEL)),power-sources)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) -D build=$(BUILD)
+
 # constraints and taps of the placed design against the level's limits
 early: $(B)/3_3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(B)/3_3_place.def
@@ -83,14 +145,59 @@ check-floorplan-bad: $(B)/3_3_place.odb
 	@grep "^FAIL macro" $(B)/check_floorplan_bad.log
 	@echo "check-floorplan refused the turned macro, as it must"
 
-# timing views of the placed slice for the top, one corner a session
+# timing views of the routed slice for the top, one corner a session
 abstract: $(B)/abstract/wdec_slice.lef
 
-$(B)/abstract/wdec_slice.lef: $(B)/3_3_place.odb flow/abstract.tcl
+$(B)/abstract/wdec_slice.lef: $(B)/6_final.odb flow/abstract.tcl
 	@mkdir -p $(@D)
 	for corner in ss tt ff; do \
 		CORNER=$$corner $(PNR) -log $(B)/abstract/$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
 	done
+
+# clock insertion, skew, port registers and SRAM lead of the routed level, one corner a session
+CLOCK_REPORT = DB=$(B)/6_final.odb SPEF=$(B)/6_final.spef $(PNR) flow/clock_report.tcl
+
+clock-report: $(B)/6_final.odb
+	@for corner in ss tt ff; do \
+		CORNER=$$corner $(CLOCK_REPORT) > $(B)/clock_report_$$corner.log 2>&1; status=$$?; \
+		grep -A8 "^clock report" $(B)/clock_report_$$corner.log | grep -v "^\[" ; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+# the same report with a port-register bound that no tree meets, which it must refuse
+clock-report-bad: $(B)/6_final.odb
+	@if CORNER=ss MAX_PORT_SKEW=0.1 $(CLOCK_REPORT) > $(B)/clock_report_bad.log 2>&1; then \
+		echo "clock-report passed an impossible port-register bound"; exit 1; \
+	fi
+	@grep "port registers" $(B)/clock_report_bad.log
+	@echo "clock-report refused the impossible bound, as it must"
+
+# share of SLVT cells in the routed level
+slvt-share: $(B)/6_final.odb
+	python3 flow/slvt_share.py $(LEVEL) $(B)/6_final.def $(SLVT_MOST)
+
+slvt-share-bad: $(B)/6_final.odb
+	@if python3 flow/slvt_share.py $(LEVEL) $(B)/6_final.def 1; then \
+		echo "slvt-share passed a ceiling of 1%"; exit 1; \
+	fi
+	@echo "slvt-share refused a ceiling of 1%, as it must"
+
+# the top with every slice's own netlist and parasitics, both modes
+FLAT_TIMING = SLICE_BUILD=$(BUILD)/wdec_slice TOP_BUILD=$(BUILD)/wdec $(PNR) flow/flat_timing.tcl
+
+flat-timing:
+	@for mode in func shift; do \
+		MODE=$$mode LEAST_SLACK=$(FLAT_LEAST_SLACK) $(FLAT_TIMING) > $(BUILD)/wdec/flat_$$mode.log 2>&1; status=$$?; \
+		grep -A6 "^flat timing" $(BUILD)/wdec/flat_$$mode.log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+flat-timing-bad:
+	@if MODE=func LEAST_SLACK=1000 $(FLAT_TIMING) > $(BUILD)/wdec/flat_bad.log 2>&1; then \
+		echo "flat-timing passed a least slack of 1 ns"; exit 1; \
+	fi
+	@grep "wns" $(BUILD)/wdec/flat_bad.log
+	@echo "flat-timing refused a least slack of 1 ns, as it must"
 
 clean-level:
 	rm -rf $(B)

@@ -33,9 +33,10 @@ set_load 20 [get_ports eng_*]
 
 # main reset
 # rst_n is asynchronous and reaches only the reset synchronizers, so it is bounded like a
-# crossing and has no hold check.
+# crossing and has no hold check. Its delay names the clock alone, because behind the tree a
+# reference pin would add that register's latency to a bound that ignores clock latency.
 set main [at_mean_arrival clk]
-set_input_delay {*}$main 0 [get_ports rst_n]
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 680 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -9,13 +9,14 @@ foreach flavor {L SL} {
 foreach lib $::env(MACRO_LIBS_SS) {
     read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/3_3_place.odb
+read_db $::env(BUILD_DIR)/6_final.odb
 
 # the top gives the drivers: the views are written without the SDC's driving cells
 set ::abstract_view 1
+set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL).func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(BUILD_DIR)/6_final.spef
 
 set views $::env(BUILD_DIR)/abstract
 write_timing_model -library_name $::env(LEVEL)_$corner $views/$::env(LEVEL)_$corner.lib

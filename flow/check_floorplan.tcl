@@ -152,19 +152,21 @@ proc pin_place {bterm} {
         [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
 }
 
+# the side of the die that a pin's shape touches
 proc edge_of {bterm} {
     global die
-    lassign [pin_place $bterm] x y
-    if {$y <= [$die yMin]} { return south }
-    if {$y >= [$die yMax]} { return north }
-    if {$x <= [$die xMin]} { return west }
-    if {$x >= [$die xMax]} { return east }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
     return inside
 }
 
 proc wanted_edge {level name direction} {
+    # the scan outputs leave the slice beside the scan inputs, towards the top's scan pins
     if {$level eq "wdec_slice"} {
-        return [expr {$direction eq "INPUT" ? "south" : "north"}]
+        return [expr {$direction eq "INPUT" || [string match scan_out* $name] ? "south" : "north"}]
     }
     if {[string match eng_* $name]} { return north }
     if {[string match h* $name]} { return west }

@@ -53,6 +53,11 @@ def instance_index(name, word):
     return int(match.group(1)) if match else None
 
 
+def inside(edge):
+    """Centre of a pin that ends at the die's edge, so that no part of it lies outside."""
+    return round(PIN_DEPTH / 2 if edge == 0.0 else edge - PIN_DEPTH / 2, 4)
+
+
 def spread(names, start, end, edge, layer, lines):
     """Pins in the given order, evenly from start to end along a south or north edge."""
     if not names:
@@ -61,10 +66,11 @@ def spread(names, start, end, edge, layer, lines):
     pitch = (end - start) / len(names)
     if pitch < 3 * track:
         raise SystemExit(f"{len(names)} pins do not fit between {start} and {end} um")
+    y = inside(edge)
     for index, name in enumerate(names):
         x = on_grid(start + (index + 0.5) * pitch, track, offset)
         lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
-                     f"-location {{{x} {edge}}} -pin_size {{{width} {PIN_DEPTH}}}")
+                     f"-location {{{x} {y}}} -pin_size {{{width} {PIN_DEPTH}}}")
 
 
 def spread_vertical(names, start, end, edge, layer, lines):
@@ -75,10 +81,11 @@ def spread_vertical(names, start, end, edge, layer, lines):
     pitch = (end - start) / len(names)
     if pitch < 3 * track:
         raise SystemExit(f"{len(names)} pins do not fit between {start} and {end} um")
+    x = inside(edge)
     for index, name in enumerate(names):
         y = on_grid(start + (index + 0.5) * pitch, track, offset)
         lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
-                     f"-location {{{edge} {y}}} -pin_size {{{PIN_DEPTH} {width}}}")
+                     f"-location {{{x} {y}}} -pin_size {{{PIN_DEPTH} {width}}}")
 
 
 def write(path, lines):
@@ -144,8 +151,9 @@ def slice_floorplan(netlist, settings):
                       f"-orientation {orient}")
     macros.append(f"set macro_halo {halo}")
 
-    # inputs on the south edge: control at the west, the load bus in the middle, codebook at
-    # the east; outputs on the north edge with the row in word order from west to east
+    # inputs on the south edge: scan and control at the west, the load bus in the middle, codebook
+    # at the east; the row on the north edge in word order from west to east. The scan outputs
+    # stay beside the scan inputs, because the top's scan pins are on its south edge.
     groups = {}
     for port in netlist["ports"]:
         if port["use"] in ("POWER", "GROUND"):
@@ -158,9 +166,9 @@ def slice_floorplan(netlist, settings):
     def names(*bases):
         return [name for base in bases for _, name, _ in groups.get(base, [])]
 
-    south_order = ["scan_en", "scan_in", "rst_n", "stall", "start", "start_port",
+    south_order = ["scan_en", "scan_in", "scan_out", "rst_n", "stall", "start", "start_port",
                    "load_valid", "load_beat", "clk", "load_data", "cb_we", "cb_addr", "cb_wdata"]
-    north_order = ["row_data", "row_valid", "scan_out"]
+    north_order = ["row_data", "row_valid"]
     placed = set(south_order) | set(north_order)
     unplaced = [base for base in groups if base not in placed]
     if unplaced:

@@ -18,7 +18,10 @@ def top_floorplan(netlist, settings):
                     int(macro["name"].rsplit("u_slice", 1)[1]))
     slice_width = slices[0]["width"]
     slice_height = slices[0]["height"]
-    pitch = snap(slice_width + channel, SITE_WIDTH)
+    # slices stand on a grid of both the site and the M5 track pitch, so that their M5 pins lie
+    # on the top's tracks
+    grid = 0.432
+    pitch = snap(slice_width + channel, grid)
     row_width = pitch * (len(slices) - 1) + slice_width
 
     # the strips hold the top's cells; the west column widens where they do not fit, or where
@@ -46,7 +49,7 @@ def top_floorplan(netlist, settings):
     # one row of slices at equal pitch over the south strip, all unflipped
     macros = []
     slice_bottom = on_grid(core[1] + south, ROW_HEIGHT, MARGIN)
-    slice_west = on_grid(core[0] + west, SITE_WIDTH, MARGIN)
+    slice_west = snap(core[0] + west, grid)
     spans = []
     for index, macro in enumerate(slices):
         x = round(slice_west + index * pitch, 4)
@@ -69,7 +72,9 @@ def top_floorplan(netlist, settings):
     pins = []
 
     # link on the south edge over the slice row, clock in its middle; scan pins on M7, the
-    # slices' chains under their slices and the top's own under the west column
+    # slices' chains under their slices, the fabric chain under the west column, and the top's own
+    # main-clock chains spread over the row, because the stitch gives each a strip of the die from
+    # west to east and its pins must stand under that strip
     link = names("wb_valid", "wb_last", "wb_ready", "rst_n")
     data = names("wb_data")
     south_names = link + data[:len(data) // 2] + ["clk", "scan_en"] + data[len(data) // 2:]
@@ -77,13 +82,22 @@ def top_floorplan(netlist, settings):
     scan_in = dict((bit, name) for bit, name in groups["scan_in"])
     scan_out = dict((bit, name) for bit, name in groups["scan_out"])
     chains = len(scan_in) - 5 * len(slices)
+    own = range(5 * len(slices), 5 * len(slices) + chains)
+    main_chains = [bit for bit in own if bit != max(own)]
+    under = {index: [] for index in range(len(spans))}
+    west_pins = []
+    for order, bit in enumerate(main_chains):
+        x = core[0] + (order + 0.5) * (core[2] - core[0]) / len(main_chains)
+        homes = [index for index, (start, end) in enumerate(spans) if x < end]
+        if x < spans[0][0] or not homes:
+            west_pins += [scan_in[bit], scan_out[bit]]
+        else:
+            under[homes[0]] += [scan_in[bit], scan_out[bit]]
     for index, (start, end) in enumerate(spans):
         bits = range(5 * index, 5 * index + 5)
-        spread([scan_in[bit] for bit in bits] + [scan_out[bit] for bit in bits],
+        spread([scan_in[bit] for bit in bits] + [scan_out[bit] for bit in bits] + under[index],
                start, end, 0.0, "M7", pins)
-    own = range(5 * len(slices), 5 * len(slices) + chains)
-    spread([scan_in[bit] for bit in own] + [scan_out[bit] for bit in own],
-           core[0], spans[0][0], 0.0, "M7", pins)
+    spread(west_pins + [scan_in[max(own)], scan_out[max(own)]], core[0], spans[0][0], 0.0, "M7", pins)
 
     # engine ports on the north edge by word column: group w holds word w of all six ports,
     # with the stall input and the valid bits between groups 7 and 8

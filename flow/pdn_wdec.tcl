@@ -4,13 +4,14 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # strips: rails on M1 and M2 and M5 straps, fed from the M8 and M9 mesh by stacked vias, so that
-# the north strip keeps M6 free for the crossbar
+# the north strip keeps M6 free for the crossbar. The M9 pitch is under the bump pad's 16 um, so
+# that every pad lands on a strap of its own rail.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8}

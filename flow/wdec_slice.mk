@@ -2,6 +2,7 @@ DESIGN_JSON := designs/wdec_slice.json
 BLACKBOXES :=
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MACRO_GDS :=
 
 # floorplan
 CORE_UTILIZATION := 56
@@ -15,3 +16,19 @@ PLACE_DENSITY := 0.60
 
 # scan chains by clock: clock:first:last
 SCAN_PLAN := clk:0:4
+
+# clock tree and repair
+CTS_MAX_SKEW := 20
+CTS_OPTIONS :=
+GATE_SPAN := 
+SRAM_CLOCK_LEAD := 65
+PORT_CLOCK_PAD :=
+PORT_CLOCK_PAD_LEAST :=
+HOLD_MARGIN := 5
+
+# own checks of the routed level
+MAX_PORT_SKEW := 30
+LEAD_LEAST := 40
+LEAD_MOST := 80
+MAX_BALANCE := 30
+SLVT_MOST := 32

@@ -5,3 +5,9 @@ wdec_slice,place-3,detailed placement,46.7,0,17.1,-0.1,,,8413
 wdec,place-1,detailed placement,-321.2,-698609,10.9,0.1,0.100,,93467
 wdec,place-2,detailed placement,-158.4,-1692,9.8,0.0,,,93507
 wdec,place-3,detailed placement,-329.1,-2107,9.1,0.0,,,93504
+wdec_slice,route-1,clock tree,0.6,0,15.4,6.6,,,8699
+wdec_slice,route-1,global route,9.7,0,15.1,5.0,0,,8713
+wdec_slice,route-1,detailed route,12.6,0,20.9,5.6,,0,8765
+wdec_slice,signoff-3,sign-off,14.4,0,20.6,5.9,,0,
+wdec,route-1,clock tree,-63.6,-944.9,12.3,0.9,,,
+wdec,route-1,global route,-167.4,-73471.4,5.1,0.7,0,,

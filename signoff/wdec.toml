@@ -1,9 +1,14 @@
-include = "signoff/wdec.limits.toml"
+include = ["signoff/wdec.limits.toml", "signoff/wdec_power.toml"]
 design = "design.json"
 
+# the build folder; make signoff passes its own
+[vars]
+build = "build"
+
 [files]
-synth = "build/wdec/1_synth.v"
-def = "build/wdec/3_3_place.def"
+synth = "$build/wdec/1_synth.v"
+def = "$build/wdec/6_final.def"
+gds = "$build/wdec/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,9 +24,9 @@ model = ["rtl/model/fakeram_256x64.sv"]
 
 [[macro]]
 name = "wdec_slice"
-lef = "build/wdec_slice/abstract/wdec_slice.lef"
-lib = { slow = "build/wdec_slice/abstract/wdec_slice_ss.lib", typical = "build/wdec_slice/abstract/wdec_slice_tt.lib", fast = "build/wdec_slice/abstract/wdec_slice_ff.lib" }
-gds = "build/wdec_slice/6_final.gds"
+lef = "$build/wdec_slice/abstract/wdec_slice.lef"
+lib = { slow = "$build/wdec_slice/abstract/wdec_slice_ss.lib", typical = "$build/wdec_slice/abstract/wdec_slice_tt.lib", fast = "$build/wdec_slice/abstract/wdec_slice_ff.lib" }
+gds = "$build/wdec_slice/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,9 +1,14 @@
 include = "signoff/wdec_slice.limits.toml"
 design = "designs/wdec_slice.json"
 
+# the build folder; make signoff passes its own
+[vars]
+build = "build"
+
 [files]
-synth = "build/wdec_slice/1_synth.v"
-def = "build/wdec_slice/3_3_place.def"
+synth = "$build/wdec_slice/1_synth.v"
+def = "$build/wdec_slice/6_final.def"
+gds = "$build/wdec_slice/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,32 @@
+set ::clock_tree_built 1
+set stage_input 5_2_route
+source flow/open_stage.tcl
+set build $::env(BUILD_DIR)
+
+# every row filled, the taps kept
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $build/6_final_drc.rpt
+set report [open $build/6_final_drc.rpt]
+puts "router markers: [llength [regexp -all -inline -line {^\s*violation type} [read $report]]]"
+close $report
+
+# sign-off reads the DEF, written before extraction drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+puts "final timing"
+foreach corner {ss ff} {
+    puts "  $corner setup wns [format %.1f [worst_slack -max -corner $corner]] ps\
+          tns [format %.1f [total_negative_slack -max -corner $corner]] ps\
+          hold wns [format %.1f [worst_slack -min -corner $corner]] ps\
+          tns [format %.1f [total_negative_slack -min -corner $corner]] ps"
+}
+report_design_area
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {fanout cap slew} > $build/6_final_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 > $build/6_final_hold_ff.rpt
