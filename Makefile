@@ -158,11 +158,10 @@ $(B)/abstract/wdec_slice.lef: $(B)/6_final.odb flow/abstract.tcl
 CLOCK_REPORT = DB=$(B)/6_final.odb SPEF=$(B)/6_final.spef $(PNR) flow/clock_report.tcl
 
 clock-report: $(B)/6_final.odb
-	@for corner in ss tt ff; do \
-		CORNER=$$corner $(CLOCK_REPORT) > $(B)/clock_report_$$corner.log 2>&1; status=$$?; \
-		grep -A8 "^clock report" $(B)/clock_report_$$corner.log | grep -v "^\[" ; \
-		[ $$status -eq 0 ] || exit 1; \
-	done
+	@failed=0; for corner in ss tt ff; do \
+		CORNER=$$corner $(CLOCK_REPORT) > $(B)/clock_report_$$corner.log 2>&1 || failed=1; \
+		grep -A14 "^clock report" $(B)/clock_report_$$corner.log | grep -v "^\[" ; \
+	done; exit $$failed
 
 # the same report with a port-register bound that no tree meets, which it must refuse
 clock-report-bad: $(B)/6_final.odb
@@ -186,14 +185,13 @@ slvt-share-bad: $(B)/6_final.odb
 FLAT_TIMING = SLICE_BUILD=$(BUILD)/wdec_slice TOP_BUILD=$(BUILD)/wdec $(PNR) flow/flat_timing.tcl
 
 flat-timing:
-	@for mode in func shift; do \
-		MODE=$$mode LEAST_SLACK=$(FLAT_LEAST_SLACK) $(FLAT_TIMING) > $(BUILD)/wdec/flat_$$mode.log 2>&1; status=$$?; \
-		grep -A6 "^flat timing" $(BUILD)/wdec/flat_$$mode.log; \
-		[ $$status -eq 0 ] || exit 1; \
-	done
+	@failed=0; for mode in func shift; do \
+		MODE=$$mode LEAST_SLACK=$(FLAT_LEAST_SLACK) $(FLAT_TIMING) > $(BUILD)/wdec/flat_$$mode.log 2>&1 || failed=1; \
+		grep -A6 "^flat timing" $(BUILD)/wdec/flat_$$mode.log | grep -v "^\[\|^wrote"; \
+	done; exit $$failed
 
 flat-timing-bad:
-	@if MODE=func LEAST_SLACK=1000 $(FLAT_TIMING) > $(BUILD)/wdec/flat_bad.log 2>&1; then \
+	@if MODE=shift LEAST_SLACK=1000 $(FLAT_TIMING) > $(BUILD)/wdec/flat_bad.log 2>&1; then \
 		echo "flat-timing passed a least slack of 1 ns"; exit 1; \
 	fi
 	@grep "wns" $(BUILD)/wdec/flat_bad.log
@@ -203,3 +201,6 @@ clean-level:
 	rm -rf $(B)
 
 FORCE:
+
+# continuous integration and pictures
+include project.mk

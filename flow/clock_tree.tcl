@@ -50,9 +50,15 @@ proc clone_wide_gates {span} {
             set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
             if {![llength $group]} continue
             set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$part"]
-            # the scan enable tree is kept from repair, and takes the copies all the same
+            # The test enable comes from the scan enable leaf of the copy's own registers, since
+            # the enable tree is kept from repair and a far load would break its slew.
+            set enable [[$gate findITerm SE] getNet]
+            set register_enable [[[lindex $group 0 1] getInst] findITerm SE]
+            if {$register_enable ne "NULL" && [$register_enable getNet] ne "NULL"} {
+                set enable [$register_enable getNet]
+            }
             foreach pin {CLK ENA SE} {
-                set net [[$gate findITerm $pin] getNet]
+                set net [expr {$pin eq "SE" ? $enable : [[$gate findITerm $pin] getNet]}]
                 set kept [$net isDoNotTouch]
                 $net setDoNotTouch 0
                 [$copy findITerm $pin] connect $net
@@ -78,6 +84,19 @@ proc clone_wide_gates {span} {
         set xs [lmap member $first {lindex [[[lindex $member 1] getInst] getLocation] 0}]
         set ys [lmap member $first {lindex [[[lindex $member 1] getInst] getLocation] 1}]
         $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set register_enable [[[lindex $first 0 1] getInst] findITerm SE]
+        if {$register_enable ne "NULL" && [$register_enable getNet] ne "NULL"} {
+            set nets [list [[$gate findITerm SE] getNet] [$register_enable getNet]]
+            set kept [lmap net $nets {$net isDoNotTouch}]
+            foreach net $nets {
+                $net setDoNotTouch 0
+            }
+            [$gate findITerm SE] disconnect
+            [$gate findITerm SE] connect [lindex $nets 1]
+            foreach net $nets keep $kept {
+                $net setDoNotTouch $keep
+            }
+        }
     }
     return $copies
 }

@@ -28,9 +28,12 @@ set ::clock_tree_built 1
 read_sdc constraints/wdec.$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $top_build/6_final.spef
-set slices [get_cells -filter "ref_name == wdec_slice"]
+# the slice instances, by the top's netlist
+set netlist [open $top_build/6_final.v]
+set slices [lmap {match name} [regexp -all -inline {\mwdec_slice\s+(\S+)\s*\(} [read $netlist]] {set name}]
+close $netlist
 foreach slice $slices {
-    read_spef -path [get_full_name $slice] $slice_build/6_final.spef
+    read_spef -path $slice $slice_build/6_final.spef
 }
 
 set least $::env(LEAST_SLACK)

@@ -26,6 +26,8 @@ def library_cell(layout, name, libraries):
 def copy_block_cell(layout, block, source, prefix, kit_names, libraries, done):
     if source.name in kit_names:
         return library_cell(layout, source.name, libraries)
+    if source.is_empty() and source.child_cells() == 0:
+        return layout.cell(source.name) or layout.create_cell(source.name)
     if source.cell_index() in done:
         return done[source.cell_index()]
     target = layout.cell(prefix + source.name) or layout.create_cell(prefix + source.name)
@@ -123,7 +125,10 @@ def main():
     for cell in list(layout.each_cell()):
         if cell.cell_index() != top.cell_index() and cell.is_top():
             cell.prune_cell()
-    layout.write(args.out)
+    # no time stamps, so that the same layout streams to the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     children = sum(1 for _ in top.each_child_cell())
     print(f"merge_gds: {args.out}, top {args.top}, {children} cell masters")
 

@@ -33,3 +33,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains 30 to 37 are swapped in after the floorplan and stitched by place after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave serves NONSEQ and SEQ transfers alike and tells IDLE and BUSY by htrans[1] alone"
+
+# clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_codebook.last_q", "u_cdc_codebook.request_q", "u_cdc_ctrl.last_q", "u_cdc_ctrl.request_q", "u_cdc_status.last_q", "u_cdc_status.request_q"]
+reason = "request toggles and last-seen copies of the codebook, control and status handshakes, each through a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn_q", "rst_n"]
+reason = "each reset reaches the other domain, and the main domain, through a reset_sync of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_status.hold_q"]
+to = ["u_cdc_status.data_q"]
+reason = "status word held behind the status toggle, loaded only when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_ctrl.hold_q"]
+to = ["u_cdc_ctrl.data_q"]
+reason = "control word held behind the control toggle, loaded only when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_codebook.hold_q"]
+to = ["u_cdc_codebook.data_q"]
+reason = "codebook word and address held behind the request toggle, loaded only when the synchronized toggle changes"
