@@ -11,3 +11,7 @@ wdec_slice,route-1,detailed route,12.6,0,20.9,5.6,,0,8765
 wdec_slice,signoff-3,sign-off,14.4,0,20.6,5.9,,0,
 wdec,route-1,clock tree,-63.6,-944.9,12.3,0.9,,,
 wdec,route-1,global route,-167.4,-73471.4,5.1,0.7,0,,
+wdec,route-1,detailed route,-63.1,-62036.6,7.7,3.4,,0,93663
+wdec,signoff-1,sign-off,-67.8,-20030,8.6,3.5,,11668,
+wdec,place-4,detailed placement,-125.8,-574.2,10.3,0.0,,,93635
+wdec,route-1,detailed placement,20.0,0,11.8,0.0,,,
