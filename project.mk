@@ -29,11 +29,11 @@ ci-flow:
 	$(MAKE) LEVEL=wdec final
 
 # constraints and taps, floorplan and scan targets, and slack and router markers against the
-# pending list, placed and final
+# pending list: setup after placement (hold is repaired after the clock tree), both when final
 ci-checks:
 	for level in $(LEVELS); do \
 		$(MAKE) LEVEL=$$level early check-floorplan check-floorplan-bad || exit 1; \
-		python3 flow/check_slack.py $$level placed $(BUILD)/$$level/3_3_place.log signoff/pending || exit 1; \
+		python3 flow/check_slack.py --setup-only $$level placed $(BUILD)/$$level/3_3_place.log signoff/pending || exit 1; \
 		python3 flow/check_slack.py $$level final $(BUILD)/$$level/6_final.log signoff/pending || exit 1; \
 	done
 

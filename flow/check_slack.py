@@ -1,17 +1,21 @@
 #!/usr/bin/env python3
 """Fail on negative slack or router markers that signoff/pending does not list.
 
-usage: check_slack.py LEVEL STAGE LOG [PENDING]
+usage: check_slack.py [--setup-only] LEVEL STAGE LOG [PENDING]
 STAGE is the heading of the log's timing section ('placed', 'final'); under it the log holds
 lines 'CORNER setup wns W ps tns T ps hold wns H ps tns U ps'. A negative figure passes only if
-the pending list has the row 'STAGE_setup_LEVEL' or 'STAGE_hold_LEVEL'. A line
+the pending list has the row 'STAGE_setup_LEVEL' or 'STAGE_hold_LEVEL'. With --setup-only,
+hold is printed but not judged, for stages before hold repair. A line
 'router markers: N' with N above 0 passes only under 'router_markers_LEVEL'.
 """
 import re
 import sys
 
-level, stage, log_path = sys.argv[1:4]
-pending_path = sys.argv[4] if len(sys.argv) > 4 else "signoff/pending"
+arguments = sys.argv[1:]
+setup_only = "--setup-only" in arguments
+arguments = [argument for argument in arguments if argument != "--setup-only"]
+level, stage, log_path = arguments[:3]
+pending_path = arguments[3] if len(arguments) > 3 else "signoff/pending"
 
 try:
     pending = {line.split()[0] for line in open(pending_path) if line.strip() and not line.startswith("#")}
@@ -44,7 +48,10 @@ def verdict(failing, key):
 results = []
 for corner, (setup_wns, setup_tns, hold_wns, hold_tns) in sorted(corners.items()):
     for kind, wns, tns in (("setup", setup_wns, setup_tns), ("hold", hold_wns, hold_tns)):
-        result = verdict(wns < 0, f"{stage}_{kind}_{level}")
+        if kind == "hold" and setup_only:
+            result = "not judged"
+        else:
+            result = verdict(wns < 0, f"{stage}_{kind}_{level}")
         results.append(result)
         print(f"{level} {stage} {corner} {kind} wns {wns:.1f} ps tns {tns:.1f} ps: {result}")
 

@@ -15,3 +15,7 @@ wdec,route-1,detailed route,-63.1,-62036.6,7.7,3.4,,0,93663
 wdec,signoff-1,sign-off,-67.8,-20030,8.6,3.5,,11668,
 wdec,place-4,detailed placement,-125.8,-574.2,10.3,0.0,,,93635
 wdec,route-1,detailed placement,20.0,0,11.8,0.0,,,
+wdec,ci-0d69eb6,detailed placement,10.0,0,10.3,-0.4,,,
+wdec,ci-0d69eb6,detailed route,-51.1,-29329.6,7.8,4.8,,0,
+wdec_slice,ci-0d69eb6,detailed placement,24.2,0,16.3,0.3,,,
+wdec_slice,ci-0d69eb6,detailed route,12.6,0,20.9,5.6,,0,

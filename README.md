@@ -35,7 +35,8 @@ recorded sign-off figures.
 | router DRC | none | 0 | 0 router markers; deck: 11,668 via and width markers in the grid (open) | whole sign-off |
 | SLVT share | at most 32% | 26.4% | 42.3% (open) | own script `make slvt-share` |
 | port-register skew | 30 ps of the mean | 8.5 ps | 32.8 ps at SS (open) | own script `make clock-report` |
-| placed WNS at SS | -34 ps or better | +24.2 ps | +20.0 ps | `make place`, runs/runs.csv |
+| placed WNS at SS | -34 ps or better | +24.2 ps | +10.0 ps | `make ci`, commit 0d69eb6 |
+| routed WNS at SS (flow) | no negative slack | +12.6 ps | -51.1 ps (open) | same |
 | standard-cell utilization | 56% | about 26% (open) | | floorplan; the SRAM columns set the outline |
 | cells (synthesis) | estimate 40,000 and 30,000 | 13,648 | 15,919 own | doc/plan.rst, section Size |
 | sign-off verdict | SIGNOFF PASS | PASS | FAIL | whole runs as above |
