@@ -34,13 +34,13 @@ The enable is low for the whole of functional mode, so the functional constraint
 at 0 and its paths are timed in shift mode, where it is held at 1 and both clocks run at
 10 ns. The port delays that the limits ask for stay in the constraints.
 
-What remains at the top is listed in the hand-over: scan outputs of the slices' chains, which
-leave the slices on the north edge and reach pins on the south edge; ``eng_valid`` behind the
-main reset synchronizer; the idle detection over all row valid bits; and the ready count at
-the link. Hold is not repaired before the clock tree and was not judged here.
+What remained at the top after this run was fixed in the RTL and the slice's pin sides (the
+record of the top placement fixes): scan outputs of the slices' chains, which left the slices
+on the north edge and reached pins on the south edge; ``eng_valid`` behind the main reset
+synchronizer; the idle detection over all row valid bits; and the ready count at the link. Hold is not repaired before the clock tree and was not judged here.
 
 The reset of the fabric domain also enters the main domain's reset synchronizer. With
 ``hresetn`` on hclk at the AHB budget of 1.0 ns, that crossing cannot meet its bound of one
 main-clock period (-329 ps at placement, the top's worst path). Cutting the hclk-launched copy
-removed the bound, which the early sign-off run refused, so the bound stands and the path is
-listed as open.
+removed the bound, which the early sign-off run refused, so the bound stayed, and ``hresetn``
+is now registered on hclk before that synchronizer.
