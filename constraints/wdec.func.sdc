@@ -67,7 +67,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {hreadyout hrdata* hresp}]
 set_case_analysis 0 [get_ports scan_en]
 set main_scan_in {}
 set main_scan_out {}
-for {set chain 0} {$chain < 37} {incr chain} {
+for {set chain 0} {$chain < 38} {incr chain} {
     lappend main_scan_in "scan_in\[$chain\]"
     lappend main_scan_out "scan_out\[$chain\]"
 }
@@ -75,7 +75,7 @@ set_input_delay {*}$main -max 340 [get_ports [concat scan_en $main_scan_in]]
 set_input_delay {*}$main -min 0 [get_ports [concat scan_en $main_scan_in]]
 set_output_delay {*}$main -max 340 [get_ports $main_scan_out]
 set_output_delay {*}$main -min 0 [get_ports $main_scan_out]
-set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[37]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[37]}]
-set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[37]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[37]}]
+set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[38]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[38]}]
+set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[38]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[38]}]

@@ -44,7 +44,7 @@ set_false_path -hold -from [get_ports rst_n]
 # ports of the main clock at half the shift period
 set main_inputs [get_ports {wb_valid wb_data* wb_last eng_stall}]
 set main_outputs [get_ports {wb_ready eng_valid* eng_row*}]
-for {set chain 0} {$chain < 37} {incr chain} {
+for {set chain 0} {$chain < 38} {incr chain} {
     lappend main_inputs [get_ports "scan_in\[$chain\]"]
     lappend main_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -55,8 +55,8 @@ set_output_delay {*}$main -min 0 $main_outputs
 
 # ports of the fabric clock at half the shift period
 set fabric [at_mean_arrival hclk]
-set fabric_inputs [get_ports {hresetn hsel htrans* hwrite hsize* haddr* hwdata* hready scan_in[37]}]
-set fabric_outputs [get_ports {hreadyout hrdata* hresp scan_out[37]}]
+set fabric_inputs [get_ports {hresetn hsel htrans* hwrite hsize* haddr* hwdata* hready scan_in[38]}]
+set fabric_outputs [get_ports {hreadyout hrdata* hresp scan_out[38]}]
 set_input_delay {*}$fabric -max 5000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 5000 $fabric_outputs

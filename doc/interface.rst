@@ -104,7 +104,7 @@ Top ports
      - scan shift enable, also the clock gates' test enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 38
+     - 39
      -
      - south
      - scan chains, numbered as in the specification
@@ -121,7 +121,8 @@ high. ``wb_ready`` does not depend on ``wb_valid`` in the same cycle. Beats alte
 0 and beat 1 of a tile, counted from the first transfer after reset. The layout of the beats is
 given in the specification.
 
-``wb_ready`` is high while the tile buffer has at least one free entry and decoding is enabled.
+``wb_ready`` is high while the tile buffer (six entries of one tile) has at least one free
+entry and decoding is enabled.
 It is also high, given a free entry, while a tile whose beat 0 was taken waits for its beat 1,
 even if decoding has been disabled, so a disable never leaves half a tile in the buffer.
 ``wb_ready`` is low while the main domain is in reset, from the moment ``rst_n`` falls.
@@ -183,7 +184,7 @@ read as 0.
      - STATUS
      - read, write 1 to clear
      - 0
-     - bit 0 IDLE, bit 1 MAIN_RESET, bit 2 CB_BUSY, bit 8 CB_DROP
+     - bit 0 IDLE, bit 1 MAIN_RESET, bit 2 CB_BUSY, bit 8 CB_DROP, bit 9 CB_ABORT
    * - 0x008
      - CB_ADDR
      - read, write
@@ -215,11 +216,17 @@ read as 0.
      - the main domain is in reset, as seen through the fabric domain's reset synchronizer
    * - 2
      - CB_BUSY
-     - a codebook word waits in the holding register for the main domain's acknowledge
+     - a codebook word waits in the holding register for the main domain's acknowledge; while
+       MAIN_RESET is 1 it can also read 1 for up to three cycles as the handshake is cleared
    * - 8
      - CB_DROP
      - sticky: the main domain dropped a codebook word because it was not idle; a write of 1
        clears it
+   * - 9
+     - CB_ABORT
+     - sticky: a main reset began (MAIN_RESET rose) while a codebook word was in flight, from
+       the CB_DATA1 write that loaded it until CB_BUSY fell, so the word may be lost; a write
+       of 1 clears it
 
 Codebook load
 -------------
@@ -237,8 +244,15 @@ it.
 
 The main domain takes the word from the holding register. If it is idle and its copy of
 ENABLE is 0, it writes the word to the same address of all 48 SRAMs at once. Otherwise it drops
-the word and reports a drop, which sets STATUS.CB_DROP. It acknowledges in both cases. This
-covers a STATUS.IDLE that is stale.
+the word and reports a drop, which sets STATUS.CB_DROP. This covers a STATUS.IDLE that is stale.
+The main domain acknowledges a written word only once the write has reached the SRAMs, and a
+dropped word only once the status word that carries the drop has crossed, so CB_DROP is set
+before CB_BUSY falls. A word whose CB_BUSY has fallen is therefore in every SRAM or reported
+as dropped.
+
+A main reset can lose a word in flight, and it then sets STATUS.CB_ABORT. A word that was in
+fact written can be flagged as well. Software that finds CB_ABORT set at the end of a load
+clears it and loads the whole codebook again.
 
 Slice ports
 ===========
@@ -341,10 +355,18 @@ Where requests meet
        disabled, and dropped with CB_DROP otherwise
    * - write 1 to CB_DROP in the cycle a drop arrives
      - the drop wins: CB_DROP stays set
+   * - write 1 to CB_ABORT in the cycle MAIN_RESET rises with a word in flight
+     - the abort wins: CB_ABORT stays set
    * - AHB access while the main domain is in reset
      - registers of the fabric domain answer as usual; a CB_DATA1 write gets ERROR once
-       STATUS.MAIN_RESET is 1. A word taken just before MAIN_RESET rose is written or lost; the
-       order is free
+       STATUS.MAIN_RESET is 1
+   * - ``rst_n`` asserted while a codebook word is in flight
+     - the word is written or lost, and CB_ABORT is set in both cases. A word whose CB_BUSY
+       fell before MAIN_RESET rose is in all 48 SRAMs, or was dropped and set CB_DROP
+   * - CTRL.ENABLE cleared between the two beats of a tile
+     - the tile is completed: ``wb_ready`` stays high, given a free entry, until its beat 1 is
+       taken and is then held low. The tile is decoded and delivered, and the main domain
+       drains and reports idle
    * - ``eng_stall`` against a start
      - the start waits; a start is taken only in a cycle without stall
    * - ``eng_stall`` against ingress
@@ -364,23 +386,46 @@ Resets
      - minimum length
      - effect
    * - ``rst_n`` alone
-     - 2 ``hclk`` cycles (4.0 ns)
+     - 12.0 ns
      - The main domain's control is cleared: tiles in flight are lost, ``wb_ready`` and
        ``eng_valid`` fall at once and stay low until two ``clk`` edges after ``rst_n`` rises.
-       The codebook in the SRAMs is kept. STATUS.MAIN_RESET is set in the fabric domain. The
-       crossing registers on both sides are reset. After the reset the fabric domain sends
-       CTRL again, and decoding resumes with a new matrix on port 0.
+       The codebook in the SRAMs is kept. STATUS.MAIN_RESET is set, and CB_ABORT too if a
+       codebook word is in flight. After the reset the fabric domain sends CTRL again. Decoding
+       stays disabled until that copy arrives, and then resumes with a new matrix on port 0.
    * - ``hresetn`` alone
-     - 2 ``hclk`` cycles
-     - The fabric domain's registers return to their reset values, so ENABLE is 0 and
-       decoding is disabled. Tiles already taken are decoded and delivered. A codebook word in
-       the holding register is written or lost; the order is free. The crossing registers on
-       both sides are reset.
+     - 6 ``hclk`` cycles
+     - The fabric domain's registers return to their reset values, so ENABLE is 0. The main
+       domain's copy of ENABLE is cleared, so it stops taking tiles at the next tile boundary,
+       decodes and delivers the tiles already taken, drains and reports idle. STATUS.IDLE reads
+       0 until that report arrives. A codebook word in the holding register is written or lost;
+       the order is free.
    * - both
-     - 2 ``hclk`` cycles each
-     - both effects
+     - each as above
+     - both effects, whatever the overlap
 
 A reset of one domain alone creates no false transfer across the crossings and loses none
-silently, because each reset reaches the other domain through a reset synchronizer and clears
-every register of every crossing. No port accepts a transfer while the logic behind it is in
-reset. The slave answers the first transfer after ``hresetn`` rises.
+silently. Each domain holds its side of every crossing as soon as it sees either reset, and
+clears its toggles only once the other domain holds its side too (design specification,
+section Crossings).
+No port accepts a transfer while the logic behind it is in reset. The slave answers the first
+transfer after ``hresetn`` rises.
+
+The minimum lengths follow from the synchronizer round trips between the clocks (``clk`` 680
+ps, ``hclk`` 2.0 ns). A two-flop synchronizer shows a change of its input within three periods
+of its clock, one of them lost to a metastable first stage, and the crossing reset register
+adds one period.
+
+When ``rst_n`` falls, the main domain's crossing reset asserts within 4 x 0.68 = 2.72 ns and
+the fabric domain's within 4 x 2.0 = 8.0 ns. Each domain clears its toggles one edge after the
+other domain's crossing reset has come back through a synchronizer. The fabric domain
+therefore clears them within 2.72 + 4 x 2.0 = 10.72 ns, and the main domain within 8.0 + 4 x
+0.68 = 10.72 ns. The main domain's crossing reset lasts at least two ``clk`` edges (1.36 ns)
+beyond the rise of ``rst_n``, and it must still be asserted then, so ``rst_n`` must stay low for
+at least 10.72 - 1.36 = 9.36 ns. The minimum is set at 12.0 ns, which leaves 2.6 ns of margin.
+
+When ``hresetn`` falls after ``hclk`` edge 0, the fabric domain's crossing reset asserts at
+edge 2 and the main domain's within 2.0 + 4 x 0.68 = 4.72 ns. That echo is sampled by edge 4 at
+the latest, so the fabric domain clears its toggles at edge 6 (12.0 ns). The main domain
+must still hold its side then. If ``hresetn`` rises after edge n, the main domain's side is held
+until at least 2.0 (n + 1) + 3 x 0.68 ns, which exceeds 12.0 ns from n = 5 on (n = 4 leaves 40
+ps). The minimum is set at 6 cycles, one cycle of margin.

@@ -160,16 +160,30 @@ Ingress (top)
 
 The south input register takes ``wb_valid``, ``wb_data`` and ``wb_last`` at the pins. A beat
 is transferred in each cycle with ``wb_valid`` and ``wb_ready`` both high. A beat counter at
-the pins tells beat 0 from beat 1. The tile buffer has four entries of two beats. An entry is
-allocated by beat 0 only and freed when the dispatcher has put its beat 1 on the load bus.
-A beat 1 whose beat 0 was lost is dropped, so that a lost beat cannot shift the framing of
-later tiles. In the base design no beat is lost, because ``wb_ready`` promises an entry.
+the pins tells beat 0 from beat 1. The tile buffer has six entries of two beats. An entry is
+allocated by beat 0 only, whenever one is free, and freed when the dispatcher has put its beat
+1 on the load bus. A beat 1 whose beat 0 was lost is dropped, so that a lost beat cannot shift
+the framing of later tiles. In the base design no beat is lost,
+because ``wb_ready`` promises an entry.
 
-``wb_ready`` comes from a register. It is high while at least one entry is free and decoding
-is enabled, or while a tile whose beat 0 was taken waits for its beat 1. It is ANDed with the
-main reset synchronizer's output, so it falls with ``rst_n``. The free-entry count is a
-register of its own, because ECO 2 changes the threshold. The ingress and tile buffer do not
-stall. They fill, and ``wb_ready`` falls.
+``wb_ready`` comes from a register. It is high while at least ``READY_FREE`` entries are free
+and decoding is enabled, or, with that many entries free, while a tile whose beat 0 was taken
+waits for its beat 1. Decoding is thus disabled at a tile boundary only. ``wb_ready`` is ANDed
+with the output of a copy of the main reset synchronizer, so it falls with ``rst_n``. The
+free-entry count is a register of its own, and the next count and ready are prepared for both
+outcomes of the handshake, so ``wb_valid`` only selects between them. The ingress and tile
+buffer do not stall. They fill, and ``wb_ready`` falls.
+
+``READY_FREE`` is 1 in the base design. ECO 2 sets it to 3, which drops ``wb_ready`` while fewer
+than three entries are free and changes nothing else. The entry count is chosen for that
+threshold. With four entries, ready would be high only while at most one entry is used, so the
+link could bring a tile only every third cycle. That is 0.333 tiles a cycle against the 0.375
+that the six slices take, or 2.0 x 0.333 / 0.375 = 1.78 weights per lane and cycle. With six
+entries the sustained workload at the ECO 2 threshold gives 2.0.
+
+The read multiplexer that feeds the load bus is an AND-OR over the six entries. Its select is
+a one-hot copy of the head pointer that drives nothing else, and the beat select comes from
+the dispatcher's own copy of its phase.
 
 Dispatch (top)
 --------------
@@ -337,26 +351,48 @@ Resets
 
 No ASAP7 scan flop has an asynchronous reset, so registers use synchronous resets and
 datapath registers have none. The main domain takes its reset from ``reset_sync`` on
-``rst_n``, whose output falls with ``rst_n`` and rises two ``clk`` edges after it. The fabric
-domain uses ``hresetn`` directly as a synchronous reset, because AHB releases it synchronously
-to ``hclk``. Each reset reaches the other domain through a ``reset_sync`` of that domain, and
-every register of a crossing is reset by either. The effects of each reset alone and the
-minimum lengths are given in the interface document.
+``rst_n``, whose output falls with ``rst_n`` and rises two ``clk`` edges after it. Two more copies
+of it drive only the gates of ``wb_ready`` and ``eng_valid``, and a register beside each slice's
+pins drives the slice's reset. The fabric domain uses ``hresetn`` directly as a synchronous
+reset, because AHB releases it synchronously to ``hclk``. The crossings take resets of their
+own, described below. The effects of each reset alone and the minimum lengths, derived from
+the synchronizer round trips, are given in the interface document.
 
 Crossings
 ---------
 
 Single control bits cross through ``sync_2ff``. The configuration and the codebook word cross
 from the fabric domain as data held in a register behind a synchronized toggle, and the
-acknowledge returns the same way. Status returns from the main domain by the same scheme.
+acknowledge returns the same way. Status returns from the main domain by the same scheme. The
+configuration is sent again after every change and after either reset.
+
+The configuration and the status are acknowledged on arrival. A codebook word is acknowledged
+only once it is safe. For a write that is when the SRAMs take it, two edges after the top's
+write strobe, once every slice's codebook input register holds it. A register sets at the
+edge at which those input registers take the strobe, under the same reset copies that they
+see, and the acknowledge toggle moves at the next edge, where the SRAMs write. A reset that
+stops the write clears the strobe or a slice's reset copy first, so it stops the acknowledge
+too. For a dropped word, the acknowledge waits until the status word that carries the drop
+has been acknowledged.
+
+Each domain resets its crossing registers with resets that change only at its own clock's
+edges. Its own reset and the other domain's reset each pass a ``sync_2ff`` of the domain's
+clock, and a register combines them into the domain's crossing reset. That reset holds the
+synchronizers and the received data and valid at once. The toggles (request, last-seen copy,
+returned acknowledge) are cleared by a second reset, asserted only while the crossing reset is
+asserted and the other domain's crossing reset, synchronized back, is asserted too. A toggle
+therefore never moves because of a reset while the other domain still samples it, and every
+transfer that a reset removes is removed on both sides. A new send waits until the crossing
+reset of its own side has ended.
 
 Scan
 ----
 
 Scan is full. Chains stay inside one clock domain, hold at most about 1,000 flops, and never
 end on a synchronizer's first stage. Each slice has five chains (``scan_in[4:0]``,
-``scan_out[4:0]``). The top brings out 38 chains: chain ``5s + c`` is chain c of slice s, chains
-30 to 36 are the top's main-domain chains and chain 37 is its fabric-domain chain.
+``scan_out[4:0]``). The top brings out 39 chains: chain ``5s + c`` is chain c of slice s, chains
+30 to 37 are the top's main-domain chains and chain 38 is its fabric-domain chain. Eight
+main-domain chains keep each under 1,000 of the top's 7,227 main-domain flops.
 
 Floorplan
 =========
@@ -406,8 +442,9 @@ from a TT power estimate that includes logic.
 Size
 ====
 
-The first synthesis of both levels, with every register of the RTL kept and LVT cells at
-the SS corner, gave the counts below (cells include clock gates, buffers and ties).
+Synthesis of both levels, with every register of the RTL kept and LVT cells at the SS
+corner, gave the counts below (cells include clock gates, buffers and ties). The top's figures
+are those of the six-entry tile buffer.
 
 .. list-table::
    :header-rows: 1
@@ -429,8 +466,8 @@ the SS corner, gave the counts below (cells include clock gates, buffers and tie
      - 4,403
    * - top, slices excluded
      - 8
-     - 16,067
-     - 5,842
+     - 18,322
+     - 7,402
      -
 
 Eight lanes come nearest the estimate of 40,000 cells a slice, so ``LANES`` is 8. The top's
@@ -440,8 +477,8 @@ synthesized at four lanes.
 Both levels are far below the estimates (40,000 a slice and 30,000 at the top). The estimate
 assumed about twice the logic per lane. The lanes need no wide datapath beyond the squarer and
 two 8 x 8 significand multipliers, and most registers are the tile buffers. The planned size is
-therefore corrected to about 14,000 cells a slice and 16,000 at the top, about 98,000 cells for
-the block before clock trees and repair, with 48 SRAMs.
+therefore corrected to about 14,000 cells a slice and 18,000 at the top, about 100,000 cells
+for the block before clock trees and repair, with 48 SRAMs.
 
 The smaller logic changes the slice's floorplan. At 56% standard-cell utilization the slice's
 core would be about 69 x 137 um, and the SRAMs alone would cover 60% of it. A column of four

@@ -18,7 +18,7 @@ CHANNEL := 10
 PLACE_DENSITY := 0.60
 
 # scan chains by clock: clock:first:last
-SCAN_PLAN := clk:30:36 hclk:37:37
+SCAN_PLAN := clk:30:37 hclk:38:38
 
 # clock tree and repair
 CTS_MAX_SKEW := 20

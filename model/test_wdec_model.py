@@ -334,14 +334,38 @@ class RegisterTest(unittest.TestCase):
         registers = self.registers
         registers.write(0x010, 7)
         registers.set_main_reset(True)
-        self.assertEqual(registers.read(0x004), ("OKAY", 0x002))
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x202))
         registers.set_main_reset(False)
         registers.synchronize()
         self.assertEqual(registers.codebook[0], 0)
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x201))
+        registers.write(0x004, 0x100)
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x201))
+        registers.write(0x004, 0x200)
         self.assertEqual(registers.read(0x004), ("OKAY", 0x001))
         registers.write(0x010, 9)
         registers.set_main_reset(True, write_pending=True)
         self.assertEqual(registers.codebook[1], 9 << 32)
+
+    def test_no_abort_without_word(self):
+        registers = self.registers
+        registers.write(0x010, 7)
+        registers.synchronize()
+        registers.set_main_reset(True)
+        registers.set_main_reset(False)
+        registers.synchronize()
+        self.assertEqual(registers.codebook[0], 7 << 32)
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x001))
+        registers.write(0x010, 9)
+        registers.set_main_reset(True, write_pending=True)
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x002))
+
+    def test_abort_cleared_by_fabric_reset(self):
+        registers = self.registers
+        registers.write(0x010, 7)
+        registers.set_main_reset(True)
+        registers.reset_fabric()
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x002))
 
     def test_fabric_reset(self):
         registers = self.registers

@@ -236,15 +236,18 @@ class RegisterModel:
         self.cb_data0 = 0
         self.cb_data1 = 0
         self.cb_drop = 0
+        self.cb_abort = 0
         self.idle = 0
         self.holding = None
 
-    # A word held when the main reset asserts is written or lost, in either
-    # order, so the caller picks the outcome.
+    # A word held when the main reset asserts is either acknowledged first or
+    # lost and flagged by CB_ABORT, so the caller picks the outcome.
     def set_main_reset(self, asserted, write_pending=False):
-        if asserted:
+        if asserted and not self.main_in_reset:
             if write_pending:
                 self.deliver()
+            elif self.holding is not None:
+                self.cb_abort = 1
             self.holding = None
             self.enable_main = 0
             self.idle = 0
@@ -279,7 +282,8 @@ class RegisterModel:
         return (self.idle
                 | int(self.main_in_reset) << 1
                 | int(self.holding is not None) << 2
-                | self.cb_drop << 8)
+                | self.cb_drop << 8
+                | self.cb_abort << 9)
 
     # bus transfers
 
@@ -308,6 +312,8 @@ class RegisterModel:
         if address == self.STATUS:
             if (data >> 8) & 1:
                 self.cb_drop = 0
+            if (data >> 9) & 1:
+                self.cb_abort = 0
             return self.OKAY
         if address == self.CB_ADDR:
             self.cb_addr = data & 0xFF

@@ -45,6 +45,8 @@ module top_ahb_slave #(
   logic [31:0] cb_data0_q;
   logic [31:0] cb_data1_q;
   logic        cb_drop_q;
+  logic        cb_abort_q;
+  logic        main_reset_q;
   logic        idle;
 
   logic        address_bad;
@@ -53,6 +55,8 @@ module top_ahb_slave #(
   logic        error_now;
   logic        wait_now;
   logic        done;
+  logic        status_write;
+  logic        abort;
   logic [31:0] status;
 
   // address phase
@@ -135,17 +139,41 @@ module top_ahb_slave #(
   // status from the main domain, idle as last reported
   assign idle = status_word[EVENTS];
 
+  assign status_write = done && phase_write_q && phase_reg_q == REG_STATUS;
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       cb_drop_q <= 1'b0;
     end else if (status_valid && status_word[0]) begin
       cb_drop_q <= 1'b1;
-    end else if (done && phase_write_q && phase_reg_q == REG_STATUS && hwdata[8]) begin
+    end else if (status_write && hwdata[8]) begin
       cb_drop_q <= 1'b0;
     end
   end
 
-  assign status = {23'd0, cb_drop_q, 5'd0, word_busy, main_reset, idle};
+  // a main reset that begins while a word is in flight may lose it. main_reset_q starts at 1,
+  // so that a main reset still running when hresetn ends is not taken for a new one
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      main_reset_q <= 1'b1;
+    end else begin
+      main_reset_q <= main_reset;
+    end
+  end
+
+  assign abort = main_reset && !main_reset_q && word_busy;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      cb_abort_q <= 1'b0;
+    end else if (abort) begin
+      cb_abort_q <= 1'b1;
+    end else if (status_write && hwdata[9]) begin
+      cb_abort_q <= 1'b0;
+    end
+  end
+
+  assign status = {22'd0, cb_abort_q, cb_drop_q, 5'd0, word_busy, main_reset, idle};
 
   // read data
   always_comb begin

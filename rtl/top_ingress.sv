@@ -21,17 +21,19 @@ module top_ingress
   output logic                 empty
 );
 
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = 6;
+  localparam int READY_FREE = 1;
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int FREE_BITS = $clog2(ENTRIES + 1);
+  localparam logic [ENTRY_BITS-1:0] LAST_ENTRY = ENTRY_BITS'(ENTRIES - 1);
 
   logic                  ready_q;
   logic                  phase_q;
   logic                  lost_q;
   logic [FREE_BITS-1:0]  free_q;
   logic [ENTRY_BITS-1:0] tail_q;
-  logic [ENTRY_BITS-1:0] head_q;
-  logic [ENTRY_BITS-1:0] select_q;
+  logic [ENTRIES-1:0]    head_q;
+  logic [ENTRIES-1:0]    select_q;
 
   logic                  accept;
   logic                  allocate;
@@ -51,9 +53,11 @@ module top_ingress
   logic [ENTRIES-1:0]    beat1_q;
   logic [ENTRIES-1:0]    last_q;
   logic [BEAT_BITS-1:0]  slot [ENTRIES][2];
+  logic [BEAT_BITS-1:0]  slot_read [ENTRIES];
 
   // beat counter and allocation at the pins; the next free count and ready are prepared for
-  // both outcomes of the handshake, so that wb_valid only selects between them
+  // both outcomes of the handshake, so that wb_valid only selects between them. a beat 0
+  // allocates while any entry is free, whatever threshold READY_FREE sets for wb_ready
   assign wb_ready = ready_q && port_rst_n;
   assign accept = wb_valid && wb_ready;
   assign allocate = accept && !phase_q && free_q != 0;
@@ -61,8 +65,9 @@ module top_ingress
 
   assign free_keep = free_q + FREE_BITS'(release_entry);
   assign free_take = free_q - FREE_BITS'(free_q != 0) + FREE_BITS'(release_entry);
-  assign ready_keep = free_keep != 0 && (enable || phase_q);
-  assign ready_take = phase_q ? free_keep != 0 && enable : free_take != 0;
+  assign ready_keep = free_keep >= FREE_BITS'(READY_FREE) && (enable || phase_q);
+  assign ready_take = phase_q ? free_keep >= FREE_BITS'(READY_FREE) && enable
+                              : free_take >= FREE_BITS'(READY_FREE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,7 +84,7 @@ module top_ingress
         lost_q <= !phase_q && free_q == 0;
       end
       if (allocate) begin
-        tail_q <= tail_q + 1'b1;
+        tail_q <= tail_q == LAST_ENTRY ? '0 : tail_q + 1'b1;
       end
     end
   end
@@ -137,7 +142,7 @@ module top_ingress
         end else begin
           beat0_q[e] <= 1'b1;
         end
-      end else if (release_entry && head_q == ENTRY_BITS'(e)) begin
+      end else if (release_entry && head_q[e]) begin
         beat0_q[e] <= 1'b0;
         beat1_q[e] <= 1'b0;
       end
@@ -150,21 +155,31 @@ module top_ingress
     end
   end
 
-  // head entry; select_q is a copy that drives only the read multiplexer
+  // head entry, one-hot; select_q is a copy that drives only the AND-OR read multiplexer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_q <= '0;
-      select_q <= '0;
+      head_q <= ENTRIES'(1);
+      select_q <= ENTRIES'(1);
     end else if (release_entry) begin
-      head_q <= head_q + 1'b1;
-      select_q <= select_q + 1'b1;
+      head_q <= {head_q[ENTRIES-2:0], head_q[ENTRIES-1]};
+      select_q <= {select_q[ENTRIES-2:0], select_q[ENTRIES-1]};
     end
   end
 
-  assign head_beat0 = beat0_q[head_q];
-  assign head_beat1 = beat1_q[head_q];
-  assign head_last = last_q[head_q];
-  assign head_data = slot[select_q][read_beat];
+  assign head_beat0 = (beat0_q & head_q) != '0;
+  assign head_beat1 = (beat1_q & head_q) != '0;
+  assign head_last = (last_q & head_q) != '0;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_read
+    assign slot_read[e] = {BEAT_BITS{select_q[e]}} & slot[e][read_beat];
+  end
+
+  always_comb begin
+    head_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_data = head_data | slot_read[e];
+    end
+  end
 
   assign empty = free_q == FREE_BITS'(ENTRIES) && !phase_q;
 

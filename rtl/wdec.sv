@@ -39,10 +39,17 @@ module wdec
   logic rst_engine_port_n;
   logic hresetn_q;
   logic [SLICES-1:0] rst_slice_q;
-  logic rst_fabric_main_n;
-  logic rst_main_fabric_n;
+  logic main_reset_clk_n;
+  logic fabric_reset_clk_n;
+  logic main_reset_hclk_n;
+  logic cross_main_q;
+  logic cross_fabric_q;
+  logic echo_main_n;
+  logic echo_fabric_n;
   logic rst_cross_main_n;
   logic rst_cross_fabric_n;
+  logic rst_toggle_main_n;
+  logic rst_toggle_fabric_n;
 
   logic                         enable_main;
   logic                         ingress_empty;
@@ -89,30 +96,13 @@ module wdec
   logic                         word_busy;
   logic                         word_valid;
   logic [71:0]                  word_main;
+  logic                         word_done;
 
-  // resets, each also synchronized into the other domain
+  // main reset for the main domain's own logic
   reset_sync u_reset_main (
     .clk       (clk),
     .rst_n     (rst_n),
     .rst_out_n (rst_main_n)
-  );
-
-  // hresetn is registered on hclk first, so that the crossing into the main domain starts at a
-  // register and the port keeps the AHB budget
-  always_ff @(posedge hclk) begin
-    hresetn_q <= hresetn;
-  end
-
-  reset_sync u_reset_fabric_main (
-    .clk       (clk),
-    .rst_n     (hresetn_q),
-    .rst_out_n (rst_fabric_main_n)
-  );
-
-  reset_sync u_reset_main_fabric (
-    .clk       (hclk),
-    .rst_n     (rst_n),
-    .rst_out_n (rst_main_fabric_n)
   );
 
   // own copies of the main reset synchronizer for the port gates, which the main one, with
@@ -134,8 +124,62 @@ module wdec
     rst_slice_q <= {SLICES{rst_main_n}};
   end
 
-  assign rst_cross_main_n = rst_main_n && rst_fabric_main_n;
-  assign rst_cross_fabric_n = hresetn && rst_main_fabric_n;
+  // hresetn is registered on hclk first, so that the crossing into the main domain starts at a
+  // register and the port keeps the AHB budget
+  always_ff @(posedge hclk) begin
+    hresetn_q <= hresetn;
+  end
+
+  // crossing resets, synchronous to their own clock at both edges
+  sync_2ff u_sync_reset_main (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (main_reset_clk_n)
+  );
+
+  sync_2ff u_sync_reset_fabric_main (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (hresetn_q),
+    .q     (fabric_reset_clk_n)
+  );
+
+  sync_2ff u_sync_reset_main_fabric (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (main_reset_hclk_n)
+  );
+
+  always_ff @(posedge clk) begin
+    cross_main_q <= main_reset_clk_n && fabric_reset_clk_n;
+  end
+
+  always_ff @(posedge hclk) begin
+    cross_fabric_q <= main_reset_hclk_n && hresetn_q;
+  end
+
+  // each side clears its toggles only once the echo shows the other side holding its
+  // synchronizers, so no toggle moves because of a reset while the other side still listens
+  sync_2ff u_sync_echo_main (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (cross_fabric_q),
+    .q     (echo_main_n)
+  );
+
+  sync_2ff u_sync_echo_fabric (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (cross_main_q),
+    .q     (echo_fabric_n)
+  );
+
+  assign rst_cross_main_n = cross_main_q;
+  assign rst_cross_fabric_n = cross_fabric_q;
+  assign rst_toggle_main_n = cross_main_q || echo_main_n;
+  assign rst_toggle_fabric_n = cross_fabric_q || echo_fabric_n;
 
   // ingress
   top_ingress u_ingress (
@@ -338,16 +382,20 @@ module wdec
 
   // codebook write to every slice
   top_codebook_write u_codebook_write (
-    .clk        (clk),
-    .rst_n      (rst_main_n),
-    .word_valid (word_valid),
-    .word       (word_main),
-    .idle       (idle),
-    .enable     (enable_main),
-    .cb_we      (cb_we),
-    .cb_addr    (cb_addr),
-    .cb_wdata   (cb_wdata),
-    .drop       (drop)
+    .clk         (clk),
+    .rst_n       (rst_main_n),
+    .rst_cross_n (rst_cross_main_n),
+    .slice_rst_n (rst_slice_q),
+    .word_valid  (word_valid),
+    .word        (word_main),
+    .idle        (idle),
+    .enable      (enable_main),
+    .status_busy (status_busy),
+    .cb_we       (cb_we),
+    .cb_addr     (cb_addr),
+    .cb_wdata    (cb_wdata),
+    .drop        (drop),
+    .done        (word_done)
   );
 
   // AHB-Lite slave
@@ -357,7 +405,7 @@ module wdec
     .hclk         (hclk),
     .hresetn      (hresetn),
     .rst_cross_n  (rst_cross_fabric_n),
-    .main_reset   (!rst_main_fabric_n),
+    .main_reset   (!main_reset_hclk_n),
     .hsel         (hsel),
     .htrans       (htrans),
     .hwrite       (hwrite),
@@ -383,45 +431,56 @@ module wdec
     .WIDTH      (1),
     .RESET_DATA (1'b1)
   ) u_cdc_ctrl (
-    .src_clk   (hclk),
-    .src_rst_n (rst_cross_fabric_n),
-    .src_send  (ctrl_send),
-    .src_data  (ctrl_enable),
-    .src_busy  (ctrl_busy),
-    .dst_clk   (clk),
-    .dst_rst_n (rst_cross_main_n),
-    .dst_valid (),
-    .dst_data  (enable_main)
+    .src_clk          (hclk),
+    .src_rst_n        (rst_cross_fabric_n),
+    .src_toggle_rst_n (rst_toggle_fabric_n),
+    .src_send         (ctrl_send),
+    .src_data         (ctrl_enable),
+    .src_busy         (ctrl_busy),
+    .dst_clk          (clk),
+    .dst_rst_n        (rst_cross_main_n),
+    .dst_toggle_rst_n (rst_toggle_main_n),
+    .dst_done         (1'b0),
+    .dst_valid        (),
+    .dst_data         (enable_main)
   );
 
+  // the codebook word is acknowledged only once it is in the SRAMs, or once its drop is reported
   cdc_handshake #(
-    .WIDTH      (72),
-    .RESET_DATA (1'b0)
+    .WIDTH            (72),
+    .RESET_DATA       (1'b0),
+    .LATE_ACKNOWLEDGE (1'b1)
   ) u_cdc_codebook (
-    .src_clk   (hclk),
-    .src_rst_n (rst_cross_fabric_n),
-    .src_send  (word_send),
-    .src_data  (word_fabric),
-    .src_busy  (word_busy),
-    .dst_clk   (clk),
-    .dst_rst_n (rst_cross_main_n),
-    .dst_valid (word_valid),
-    .dst_data  (word_main)
+    .src_clk          (hclk),
+    .src_rst_n        (rst_cross_fabric_n),
+    .src_toggle_rst_n (rst_toggle_fabric_n),
+    .src_send         (word_send),
+    .src_data         (word_fabric),
+    .src_busy         (word_busy),
+    .dst_clk          (clk),
+    .dst_rst_n        (rst_cross_main_n),
+    .dst_toggle_rst_n (rst_toggle_main_n),
+    .dst_done         (word_done),
+    .dst_valid        (word_valid),
+    .dst_data         (word_main)
   );
 
   cdc_handshake #(
     .WIDTH      (STATUS_EVENTS + 1),
     .RESET_DATA (1'b1)
   ) u_cdc_status (
-    .src_clk   (clk),
-    .src_rst_n (rst_cross_main_n),
-    .src_send  (status_send),
-    .src_data  (status_main),
-    .src_busy  (status_busy),
-    .dst_clk   (hclk),
-    .dst_rst_n (rst_cross_fabric_n),
-    .dst_valid (status_valid),
-    .dst_data  (status_fabric)
+    .src_clk          (clk),
+    .src_rst_n        (rst_cross_main_n),
+    .src_toggle_rst_n (rst_toggle_main_n),
+    .src_send         (status_send),
+    .src_data         (status_main),
+    .src_busy         (status_busy),
+    .dst_clk          (hclk),
+    .dst_rst_n        (rst_cross_fabric_n),
+    .dst_toggle_rst_n (rst_toggle_fabric_n),
+    .dst_done         (1'b0),
+    .dst_valid        (status_valid),
+    .dst_data         (status_fabric)
   );
 
   // top chains are stitched in layout

@@ -18,7 +18,7 @@ package wdec_pkg;
 
   // scan chains of one slice, and of the top's own two domains
   localparam int SLICE_CHAINS = 5;
-  localparam int TOP_MAIN_CHAINS = 7;
+  localparam int TOP_MAIN_CHAINS = 8;
   localparam int TOP_FABRIC_CHAINS = 1;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_MAIN_CHAINS + TOP_FABRIC_CHAINS;
 

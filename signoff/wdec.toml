@@ -42,13 +42,19 @@ reason = "the slave serves NONSEQ and SEQ transfers alike and tells IDLE and BUS
 # clock crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_codebook.last_q", "u_cdc_codebook.request_q", "u_cdc_ctrl.last_q", "u_cdc_ctrl.request_q", "u_cdc_status.last_q", "u_cdc_status.request_q"]
-reason = "request toggles and last-seen copies of the codebook, control and status handshakes, each through a sync_2ff"
+from = ["u_cdc_codebook.request_q", "u_cdc_codebook.g_late.returned_q", "u_cdc_ctrl.last_q", "u_cdc_ctrl.request_q", "u_cdc_status.last_q", "u_cdc_status.request_q"]
+gated_by = ["cross_main_q", "cross_fabric_q"]
+reason = "request toggles and returned acknowledge toggles of the codebook, control and status handshakes, each through a sync_2ff that the receiving domain's crossing reset holds"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cross_main_q", "cross_fabric_q"]
+reason = "each domain's crossing reset, synchronized back into the other domain, so that a domain clears its toggles only once the other holds its synchronizers"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn_q", "rst_n"]
-reason = "each reset reaches the other domain, and the main domain, through a reset_sync of the receiving clock"
+reason = "each reset reaches its own domain through a reset_sync or a sync_2ff, and the other domain through a sync_2ff of the receiving clock"
 
 [[crossing]]
 scheme = "qualified"
