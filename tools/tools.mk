@@ -2,6 +2,8 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
 
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
@@ -17,4 +19,4 @@ PNR = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) \
 	$(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 
 # version record for tools/README.rst
-TOOL_VERSIONS = { $(GATESYN) --version; $(LAYPNR) -version; }
+TOOL_VERSIONS = { $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version; }
