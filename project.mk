@@ -4,9 +4,10 @@ CI_OUT = $(BUILD)/ci
 CI_JOBS ?= 8
 LEVELS = wdec_slice wdec
 
-.PHONY: ci ci-model ci-function ci-mutants ci-flow ci-checks pictures
+.PHONY: ci ci-model ci-function ci-mutants ci-flow ci-checks ci-verify ci-coverage pictures \
+	scan-shift scan-shift-bad reset-x reset-x-bad equivalence
 
-ci: ci-model ci-function ci-mutants ci-flow ci-checks
+ci: ci-model ci-function ci-mutants ci-flow ci-checks ci-verify
 	@echo "ci: every step passed"
 
 # reference model
@@ -36,6 +37,124 @@ ci-checks:
 		python3 flow/check_slack.py --setup-only $$level placed $(BUILD)/$$level/3_3_place.log signoff/pending || exit 1; \
 		python3 flow/check_slack.py $$level final $(BUILD)/$$level/6_final.log signoff/pending || exit 1; \
 	done
+
+# the routed netlist of each level against its RTL, once the flow has written it
+ci-verify:
+	for level in $(LEVELS); do \
+		$(MAKE) LEVEL=$$level equivalence || exit 1; \
+	done
+
+# line and branch coverage of the testbench at both levels
+ci-coverage:
+	signoff run signoff/wdec_slice.toml --only coverage -j $(CI_JOBS) --out $(CI_OUT)/coverage_wdec_slice
+	signoff run signoff/wdec.toml --only coverage -j $(CI_JOBS) --out $(CI_OUT)/coverage_wdec
+
+# own checks of a built level; each writes under VERIFY_DIR and reads only the level's build
+VERIFY_DIR ?= $(B)/verify
+SIM_MODELS = rtl/model/ICGx1_ASAP7_75t_L.sv rtl/model/fakeram_256x64.sv
+CELL_MODELS = python3 verify/cell_models.py --platform $(PLATFORM_DIR) --skip ICGx1_ASAP7_75t_L
+TOP_LEVEL = $(filter wdec,$(LEVEL))
+
+# scan shift through every chain of the routed netlist, the top with the slices' routed netlists
+SCAN_DIR = $(VERIFY_DIR)/scan_shift
+SCAN_BREAK =
+SCAN_CROSSED_wdec_slice = 0 1
+SCAN_CROSSED_wdec = 30 31
+
+scan-shift:
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@$(CELL_MODELS) $(SCAN_DIR)/cells.v
+	@python3 verify/netlist_copy.py $(SCAN_BREAK) $(B)/6_final.v $(SCAN_DIR)/netlist.v
+	@$(if $(TOP_LEVEL),python3 verify/netlist_copy.py $(BUILD)/wdec_slice/6_final.v $(SCAN_DIR)/slice.v)
+	@python3 verify/scan_chains.py --chains $(B)/scan_chains.tsv \
+		$(if $(TOP_LEVEL),--slice-chains $(BUILD)/wdec_slice/scan_chains.tsv) $(SCAN_DIR)
+	@$(call SIMULATE_NETLIST,scan_shift_tb,$(if $(TOP_LEVEL),SCAN_TOP),$(SCAN_DIR),$(SCAN_DIR)/cells.v $(SIM_MODELS) \
+		$(if $(TOP_LEVEL),$(SCAN_DIR)/slice.v) $(SCAN_DIR)/netlist.v verify/scan_shift_tb.sv) > $(SCAN_DIR)/shift.log 2>&1; \
+		status=$$?; grep "^chain .*FAIL\|^scan shift" $(SCAN_DIR)/shift.log; \
+		grep -q "^scan shift: all" $(SCAN_DIR)/shift.log && exit $$status; exit 1
+
+# the same check on a copy with the scan inputs of two chains' last flops exchanged
+scan-shift-bad:
+	@mkdir -p $(VERIFY_DIR)
+	@if $(MAKE) --no-print-directory scan-shift SCAN_DIR=$(VERIFY_DIR)/scan_shift_bad \
+		SCAN_BREAK="--chains $(B)/scan_chains.tsv --swap-ends $(SCAN_CROSSED_$(LEVEL))" > $(VERIFY_DIR)/scan_shift_bad.log 2>&1; then \
+		echo "scan-shift passed a netlist with chains $(SCAN_CROSSED_$(LEVEL)) crossed"; exit 1; \
+	fi
+	@for chain in $(SCAN_CROSSED_$(LEVEL)); do \
+		grep "^chain $$chain: .*FAIL" $(VERIFY_DIR)/scan_shift_bad/shift.log || exit 1; \
+	done
+	@echo "scan-shift refused the netlist with chains $(SCAN_CROSSED_$(LEVEL)) crossed, as it must"
+
+# resets at their minimum lengths from unknown registers, on the RTL, the synthesized and the
+# routed netlist; the lengths come from the interface document
+RESET_DIR = $(VERIFY_DIR)/reset_x
+RESET_LENGTHS = $(shell python3 verify/reset_lengths.py doc/interface.rst design.json)
+RESET_ORDERS_wdec_slice = main
+RESET_ORDERS_wdec = both,main,fabric main,fabric fabric,main
+RESET_RTL = $(RTL_FILES)
+RESET_STAGES = rtl synth routed
+RESET_DROPPED_wdec_slice = rtl/slice_control.sv valid_q
+RESET_DROPPED_wdec = rtl/top_ingress.sv free_q
+
+reset-x:
+	@rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	@$(if $(filter synth routed,$(RESET_STAGES)),$(CELL_MODELS) $(RESET_DIR)/cells.v)
+	@for stage in $(filter synth routed,$(RESET_STAGES)); do \
+		netlist=$$([ $$stage = synth ] && echo 1_synth.v || echo 6_final.v); \
+		python3 verify/netlist_copy.py $(B)/$$netlist $(RESET_DIR)/$$stage.v > /dev/null || exit 1; \
+		$(if $(TOP_LEVEL),python3 verify/netlist_copy.py $(BUILD)/wdec_slice/$$netlist $(RESET_DIR)/slice_$$stage.v > /dev/null || exit 1;) \
+	done
+	@failed=0; for order in $(RESET_ORDERS_$(LEVEL)); do \
+		for stage in $(RESET_STAGES); do \
+			if [ $$stage = rtl ]; then \
+				$(call SIMULATE,reset_x_tb,$(if $(TOP_LEVEL),RESET_TOP),,$(SIM_MODELS) $(RESET_RTL) verify/reset_x_tb.sv \
+					+resets=$$order $(RESET_LENGTHS)) > $(RESET_DIR)/$$stage.$$order.log 2>&1 || failed=1; \
+			else \
+				$(call SIMULATE_NETLIST,reset_x_tb,$(if $(TOP_LEVEL),RESET_TOP),,$(RESET_DIR)/cells.v $(SIM_MODELS) \
+					$(if $(TOP_LEVEL),$(RESET_DIR)/slice_$$stage.v) $(RESET_DIR)/$$stage.v verify/reset_x_tb.sv \
+					+resets=$$order $(RESET_LENGTHS)) > $(RESET_DIR)/$$stage.$$order.log 2>&1 || failed=1; \
+			fi; \
+			grep "reset x: " $(RESET_DIR)/$$stage.$$order.log | sed "s/^/$$stage: /"; \
+			grep -q "^reset x: the resets" $(RESET_DIR)/$$stage.$$order.log || failed=1; \
+		done; \
+	done; exit $$failed
+
+# the RTL check on a copy with one control register's reset removed
+reset-x-bad:
+	@rm -rf $(VERIFY_DIR)/reset_x_bad_rtl && mkdir -p $(VERIFY_DIR)/reset_x_bad_rtl
+	@python3 verify/drop_reset.py --file $(word 1,$(RESET_DROPPED_$(LEVEL))) --register $(word 2,$(RESET_DROPPED_$(LEVEL))) \
+		--folder $(VERIFY_DIR)/reset_x_bad_rtl $(RTL_FILES)
+	@if $(MAKE) --no-print-directory reset-x RESET_DIR=$(VERIFY_DIR)/reset_x_bad RESET_STAGES=rtl \
+		RESET_RTL="-f $(VERIFY_DIR)/reset_x_bad_rtl/files.f" > $(VERIFY_DIR)/reset_x_bad.log 2>&1; then \
+		echo "reset-x passed the RTL without the reset of $(word 2,$(RESET_DROPPED_$(LEVEL)))"; exit 1; \
+	fi
+	@grep "^rtl: .*reset x: [0-9]* unknown" $(VERIFY_DIR)/reset_x_bad.log
+	@echo "reset-x refused the RTL without the reset of $(word 2,$(RESET_DROPPED_$(LEVEL))), as it must"
+
+# the routed netlist against the RTL, with scan held off. The direct proof finds no answer at
+# the top, so there the synthesized netlist is proved against the RTL and the routed netlist
+# against the synthesized one.
+EQUIV_DIR = $(VERIFY_DIR)/equivalence
+EQUIV_STEPS_wdec_slice = direct
+EQUIV_STEPS_wdec = synthesis layout
+
+equivalence:
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/files
+	@$(EQUIV_REFERENCE) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@python3 verify/netlist_copy.py --remove-port scan_out $(B)/1_synth.v $(EQUIV_DIR)/files/synth.v > /dev/null
+	@python3 verify/netlist_copy.py --remove-port scan_out $(B)/6_final.v $(EQUIV_DIR)/files/routed.v > /dev/null
+	@for step in $(EQUIV_STEPS_$(LEVEL)); do \
+		mkdir -p $(EQUIV_DIR)/$$step/in && ln -f $(EQUIV_DIR)/files/* $(EQUIV_DIR)/$$step/in/ || exit 1; \
+		$(call EQUIV_JOB,$$step) > $(EQUIV_DIR)/$$step/job.yaml || exit 1; \
+	done
+	@failed=0; for step in $(EQUIV_STEPS_$(LEVEL)); do \
+		start=$$(date +%s); $(call EQUIV_RUN,$$step); status=$$?; \
+		tail -n 1 $(EQUIV_DIR)/$$step/run.log; \
+		echo "equivalence of $(LEVEL), $$step step: exit $$status after $$(( $$(date +%s) - start )) s"; \
+		[ $$status = 0 ] || failed=1; \
+	done; exit $$failed
+
+include tools/checks.mk
 
 # layout pictures for the README, from each level's final DEF
 PICTURE_RESOLUTION ?= 0.3

@@ -73,3 +73,8 @@ scheme = "qualified"
 from = ["u_cdc_codebook.hold_q"]
 to = ["u_cdc_codebook.data_q"]
 reason = "codebook word and address held behind the request toggle, loaded only when the synchronized toggle changes"
+
+[[coverage.exclude]]
+module = "top_ahb_slave"
+text = ["default: hrdata = '0;"]
+reason = "phase_reg_q and phase_bad_q load from the same address in the same cycle, and every register number above CB_DATA1 sets phase_bad_q, so a read that passes the guard never meets the default item"
