@@ -18,5 +18,8 @@ SYNTH = THREADS=$(THREADS) LIB_DIR=$(LIB_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 PNR = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) \
 	$(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 
+# the testbench with its own harness, for runs outside sign-off
+SIM_VERILATE ?= $(POPPY) verilate
+
 # version record for tools/README.rst
 TOOL_VERSIONS = { $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version; }
