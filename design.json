@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=latency +hclk_phase_ns=1.1",
@@ -74,7 +74,8 @@
       "+test=codebook +seed=1",
       "+test=codebook +seed=4 +hclk_phase_ns=1.45",
       "+test=resets +seed=5",
-      "+test=resets +seed=6 +hclk_phase_ns=1.9",
+      "+test=sweep +seed=6 +hclk_phase_ns=1.9",
+      "+test=control +seed=7 +hclk_phase_ns=0.55",
       "+test=ready +seed=1",
       "+test=vectors +seed=1"
     ],

@@ -4,10 +4,10 @@ CI_OUT = $(BUILD)/ci
 CI_JOBS ?= 8
 LEVELS = wdec_slice wdec
 
-.PHONY: ci ci-model ci-function ci-mutants ci-flow ci-checks ci-verify ci-coverage pictures \
+.PHONY: ci ci-model ci-function ci-bench ci-mutants ci-flow ci-checks ci-verify ci-coverage pictures \
 	scan-shift scan-shift-bad reset-x reset-x-bad equivalence
 
-ci: ci-model ci-function ci-mutants ci-flow ci-checks ci-verify
+ci: ci-model ci-function ci-bench ci-mutants ci-flow ci-checks ci-verify
 	@echo "ci: every step passed"
 
 # reference model
@@ -18,6 +18,10 @@ ci-model:
 ci-function:
 	signoff run signoff/wdec_slice.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_wdec_slice
 	signoff run signoff/wdec.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_wdec
+
+# the crossing assertions over every run of the bench list, and the workload with the ECO 2
+# ready threshold
+ci-bench: crossing-checks eco2-threshold
 
 # mutants drawn over the RTL of each level
 ci-mutants:
@@ -155,6 +159,7 @@ equivalence:
 	done; exit $$failed
 
 include tools/checks.mk
+include tb/bench.mk
 
 # layout pictures for the README, from each level's final DEF
 PICTURE_RESOLUTION ?= 0.3
