@@ -2,8 +2,9 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone. Each finding below
-was shown with a failing case, and the plan was changed as stated. The last column names the
+The plan was reviewed before design work against the requirements alone (R1 to R12), and
+again after the first RTL (R13 to R17). Each finding below was shown with a failing case, and
+the plan was changed as stated. The last column names the
 testbench run (``+test=NAME``) or flow run that covers the finding. Runs of the flow are
 recorded under runs/.
 
@@ -113,3 +114,48 @@ recorded under runs/.
        listed for the tree builder, and port-register skew is measured at each corner before
        routing.
      - the skew script at clock tree synthesis; the sign-off's clocks check
+   * - R13
+     - With four tile entries, the ECO 2 rule (ready only while three entries are free) lets
+       the link bring a tile every third cycle at best, against one every 2.67 cycles that the
+       six slices take. The sustained workload gives 1.78 weights per lane and cycle.
+     - high
+     - Six tile entries in the base, with the ready threshold as one constant that ECO 2
+       changes. The ECO 2 threshold then gives 2.000.
+     - ``eco2-threshold`` (make target, workload with the ECO 2 threshold)
+   * - R14
+     - A disable that reaches the main domain after a tile's beat 0 and before its beat 1,
+       with ``wb_ready`` dropped at once, leaves the entry half full. The main domain never
+       reports idle, and every codebook write gets ERROR.
+     - high
+     - A disable takes effect at a tile boundary. ``wb_ready`` stays high until the waiting
+       beat 1 is taken.
+     - ``control``
+   * - R15
+     - A reset of one domain alone clears one copy of the configuration and leaves the other.
+       After ``rst_n`` alone software reads ENABLE 1 while ``wb_ready`` stays low. After
+       ``hresetn`` alone the main domain keeps decoding and never reports idle.
+     - high
+     - The fabric domain sends CTRL again after either reset. The main domain's copy is
+       cleared by either reset, so decoding stays off until the new copy arrives.
+     - ``control``, ``sweep``
+   * - R16
+     - The other domain's reset arrives through a synchronizer that asserts asynchronously,
+       and synchronous-reset flops sample it at different edges. The last-seen copy of a
+       toggle can clear a cycle before the synchronized copy, which is a false event that
+       loads registers being cleared. The resetting side's own toggle also changes while the
+       other side still listens.
+     - high
+     - Crossing resets pass through two-flop synchronizers at both edges. A domain clears its
+       toggles only once the other domain's crossing reset has come back to it. The minimum
+       reset lengths cover the round trip (12.0 ns for ``rst_n``, six ``hclk`` cycles for
+       ``hresetn``).
+     - ``crossing-checks`` (make target, assertions over every run), ``sweep``
+   * - R17
+     - ``rst_n`` alone after a codebook word got OKAY, and before the main domain wrote it,
+       clears the toggle, the last-seen copy and the acknowledge together. Loading continues
+       at the next word, and the lost word decodes wrongly later.
+     - high
+     - The main domain acknowledges a word only after its SRAM write, or after the status
+       word carrying its drop has crossed. A main reset with a word in flight sets the sticky
+       STATUS.CB_ABORT, and software then reloads the codebook.
+     - ``sweep``, ``resets``
