@@ -10,6 +10,7 @@ Level        Commit            General draw, caught      Control draw, caught  R
 ===========  ================  ========================  ====================  ===========
 top          d2d4a09           26 of 30                  19 of 20              450 s (-j 4)
 top          2e1de1c           28 of 30                  19 of 20              404 s (-j 4)
+top          1d29ab8           27 of 30                  19 of 20              543 s (-j 4)
 slice        d2d4a09           30 of 30                  18 of 20              134 s (-j 4)
 ===========  ================  ========================  ====================  ===========
 
@@ -23,6 +24,14 @@ commit 2e1de1c), each seen to fail on a private copy of the RTL with that one mu
   request toggle rewrote a dropped word, which the run now refuses;
 - a test enable inverted on a crossbar port register's clock gate: every run now checks that
   ``eng_row`` holds while ``eng_valid`` is low.
+
+The run on commit 1d29ab8 (RTL with the synchronous crossing resets) left one new survivor:
+the main domain's toggle reset ignoring the echo from the fabric domain
+(``echo_main_n`` stuck at 0 in ``wdec.sv``). The main domain then clears its status toggle
+while the fabric domain still listens, which only the crossing assertions see, and those bind
+into the design's hierarchy, which the sign-off bench may not do. ``make crossing-checks`` on
+a copy with that mutant fails the ``resets`` and ``sweep`` runs with "source toggle changed to
+0 ... without a send, destination reset 1" on ``u_cdc_status``, so CI catches it.
 
 Survivors that remain, and why no test reaches them:
 
