@@ -18,14 +18,15 @@ PYTHON_EXE ?= python3
 MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py
 
 export LEVEL THREADS PLATFORM_DIR LIB_DIR MACRO_LEFS MACRO_LIBS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT
-export CORE_UTILIZATION ASPECT MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export CORE_UTILIZATION ASPECT MACRO_HALO MACRO_HALO_X MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SOUTH_STRIP NORTH_STRIP WEST_COLUMN CHANNEL PLACE_DENSITY SCAN_PLAN
 export CTS_MAX_SKEW CTS_OPTIONS GATE_SPAN SRAM_CLOCK_LEAD PORT_CLOCK_PAD PORT_CLOCK_PAD_LEAST HOLD_MARGIN
 export CLOCK MAX_PORT_SKEW LEAD_LEAST LEAD_MOST MAX_BALANCE
+export SLVT_GOAL SLVT_STEPS FINAL_INPUT
 export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
 
-.PHONY: synth floorplan place cts grt route final gds early check-floorplan check-floorplan-bad abstract \
+.PHONY: synth floorplan place cts grt route eco final gds early check-floorplan check-floorplan-bad abstract \
 	signoff power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
 
 synth: $(B)/1_synth.v
@@ -34,6 +35,7 @@ place: $(B)/3_3_place.odb
 cts: $(B)/4_1_cts.odb
 grt: $(B)/5_1_grt.odb
 route: $(B)/5_2_route.odb
+eco: $(B)/$(FINAL_INPUT).odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
@@ -98,16 +100,28 @@ $(B)/5_1_grt.odb: $(B)/5_1_grt.stamp
 	@grep "Overflow\|^Total  " $(B)/5_1_grt.log | tail -2
 
 $(B)/5_2_route.stamp: $(B)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(B)/5_1_grt.odb flow/detail_route.tcl flow/open_stage.tcl HOLD_MARGIN=$(HOLD_MARGIN)
+	@$(STAMP) $@ $(B)/5_1_grt.odb flow/detail_route.tcl tools/route_hooks.tcl flow/open_stage.tcl HOLD_MARGIN=$(HOLD_MARGIN)
 
 $(B)/5_2_route.odb: $(B)/5_2_route.stamp
 	$(PNR) -log $(B)/5_2_route.log flow/detail_route.tcl > /dev/null
 	@grep "^router markers\|^antenna violations\|^wiring faults" $(B)/5_2_route.log
 	@grep -A2 "^routed timing" $(B)/5_2_route.log
 
+# repairs of the routed database that a level's settings name, as a stage of their own
+FINAL_INPUT = $(if $(ROUTE_ECO),5_3_eco,5_2_route)
+
+$(B)/5_3_eco.stamp: $(B)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(B)/5_2_route.odb $(ROUTE_ECO) tools/route_hooks.tcl flow/open_stage.tcl HOLD_MARGIN=$(HOLD_MARGIN) \
+		SLVT_GOAL=$(SLVT_GOAL) SLVT_STEPS="$(SLVT_STEPS)"
+
+$(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
+	$(PNR) -log $(B)/5_3_eco.log $(ROUTE_ECO) > /dev/null
+	@grep "^slvt after" $(B)/5_3_eco.log
+	@grep -A2 "^eco timing" $(B)/5_3_eco.log
+
 # fill, the DEF that sign-off reads, the netlist and the parasitics
-$(B)/6_final.stamp: $(B)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(B)/5_2_route.odb flow/finish.tcl flow/open_stage.tcl
+$(B)/6_final.stamp: $(B)/$(FINAL_INPUT).odb FORCE
+	@$(STAMP) $@ $(B)/$(FINAL_INPUT).odb flow/finish.tcl flow/open_stage.tcl
 
 $(B)/6_final.odb: $(B)/6_final.stamp
 	$(PNR) -log $(B)/6_final.log flow/finish.tcl > /dev/null

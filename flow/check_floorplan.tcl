@@ -87,7 +87,12 @@ if {$level eq "wdec_slice"} {
 
 # macros: orientation, place and keep-out
 set halo $::env(MACRO_HALO)
-result [expr {$halo >= $halo_least}] keep_out_setting "macro halo $halo um, at least $halo_least"
+set halo_x $halo
+if {$::env(MACRO_HALO_X) ne ""} {
+    set halo_x $::env(MACRO_HALO_X)
+}
+result [expr {min($halo, $halo_x) >= $halo_least}] keep_out_setting \
+    "macro halo $halo um, $halo_x um east and west, at least $halo_least"
 set core_west [um [$core xMin]]
 set core_east [um [$core xMax]]
 foreach inst $macros {
@@ -111,11 +116,12 @@ foreach inst $macros {
 # no standard cell within a macro's keep-out
 set intruders 0
 set margin [ord::microns_to_dbu $halo]
+set margin_x [ord::microns_to_dbu $halo_x]
 foreach inst $macros {
     set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin + 1}]
+    set x0 [expr {[$box xMin] - $margin_x + 1}]
     set y0 [expr {[$box yMin] - $margin + 1}]
-    set x1 [expr {[$box xMax] + $margin - 1}]
+    set x1 [expr {[$box xMax] + $margin_x - 1}]
     set y1 [expr {[$box yMax] + $margin - 1}]
     foreach cell [$block getInsts] {
         if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
@@ -125,7 +131,7 @@ foreach inst $macros {
         }
     }
 }
-result [expr {$intruders == 0}] keep_out "$intruders cells within $halo um of a macro"
+result [expr {$intruders == 0}] keep_out "$intruders cells within the halo of a macro"
 
 # slices in one row at equal pitch, channels of 12 um at most
 if {$level eq "wdec"} {

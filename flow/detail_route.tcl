@@ -7,10 +7,11 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 detailed_route -output_drc $build/5_2_route_drc.rpt -verbose 1
 
 # timing on extracted wires, at both corners, then the markers that extraction left are mended
-repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -extract_args [list -ext_model_file $rules]
-puts "router markers: [finish_route]"
+source $::env(ROUTE_HOOKS)
+repair_on_extracted_wires $rules $::env(HOLD_MARGIN)
+puts "router markers: [mend_router_markers]"
 puts "antenna violations: [check_antennas -report_file $build/5_2_antenna.rpt]"
-puts "wiring faults: [check_wiring]"
+puts "wiring faults: [count_wiring_faults]"
 write_db $build/5_2_route.odb
 
 # the database on disk keeps the router's patches, which extraction drops

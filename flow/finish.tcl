@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input 5_2_route
+set stage_input $::env(FINAL_INPUT)
 source flow/open_stage.tcl
 set build $::env(BUILD_DIR)
 

@@ -37,10 +37,15 @@ source $build/2_1_macros.tcl
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 
 # rows beside the macros are cut by the halo, and taps go every 25 um in a checkerboard
+# A level may keep its macros' east and west sides closer, so that narrow channels keep rows.
+set halo_x $::env(MACRO_HALO)
+if {$::env(MACRO_HALO_X) ne ""} {
+    set halo_x $::env(MACRO_HALO_X)
+}
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $::env(MACRO_HALO) \
+    -halo_width_x $halo_x \
     -halo_width_y $::env(MACRO_HALO)
 
 source flow/pdn_$::env(LEVEL).tcl

@@ -6,15 +6,21 @@ set_voltage_domain -power VDD -ground VSS
 # strips: rails on M1 and M2 and M5 straps, fed from the M8 and M9 mesh by stacked vias, so that
 # the north strip keeps M6 free for the crossbar. The M9 pitch is under the bump pad's 16 um, so
 # that every pad lands on a strap of its own rail.
+# M8 repeats every 10 um, so that each strip has straps of both rails near its edge next to the
+# slices; at a 20 um pitch the M5 straps fed the south strip's northern rows from one end only.
+# The offset keeps every M8 strap, and so every stack down to M5, over 2 um from the slices'
+# south and north edges, where their pins are reached; a stack on the edge shorted the pin wires.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 6.9
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stack from M5 to M8 takes the deck's V6 spacing (45 nm) by its cut pitch, and at most seven
+# rows, so that its M6 pad stays under the 640 nm that M6 may be wide.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices: M7 straps join their M6 supply pins to the M8 mesh

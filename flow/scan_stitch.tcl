@@ -294,6 +294,15 @@ proc split_groups {members most} {
     concat [split_groups [lrange $sorted 0 $half-1] $most] [split_groups [lrange $sorted $half end] $most]
 }
 
+# a block's enable pin stands on its edge, far from the block's centre
+proc load_point {load} {
+    if {![[[$load getInst] getMaster] isBlock]} {
+        return [center [$load getInst]]
+    }
+    set box [$load getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 set level 0
 set count 0
 set tree_nets {}
@@ -301,7 +310,7 @@ while {1} {
     set members {}
     foreach load [$enable getITerms] {
         if {[$load isInputSignal]} {
-            lappend members [list $load {*}[center [$load getInst]]]
+            lappend members [list $load {*}[load_point $load]]
         }
     }
     if {[llength $members] <= 6} break

@@ -8,9 +8,14 @@ MACRO_GDS := $(BUILD)/wdec_slice/6_final.gds
 # floorplan
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
-MACRO_HALO := 5.0
-SOUTH_STRIP := 25
-NORTH_STRIP := 40
+MACRO_HALO := 3.0
+# The 10 um channels between slices keep 6 um of rows, where the clock tree crosses from the south
+# strip to the north; with the full halo on every side it went round through the west column.
+MACRO_HALO_X := 2.0
+# The load bus and the link's data cross the whole south strip, so it takes more height than the
+# crossbar's strip; with 25 um it overflowed once the tile buffer grew to six entries.
+SOUTH_STRIP := 32
+NORTH_STRIP := 33
 WEST_COLUMN := 25
 CHANNEL := 10
 
@@ -22,12 +27,19 @@ SCAN_PLAN := clk:30:37 hclk:38:38
 
 # clock tree and repair
 CTS_MAX_SKEW := 20
-CTS_OPTIONS :=
+# Larger buffers take the north strip's long branches in fewer stages, which shortens the tree.
+CTS_OPTIONS := -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 GATE_SPAN := 90
 SRAM_CLOCK_LEAD :=
 PORT_CLOCK_PAD := BUFx2_ASAP7_75t_L
 PORT_CLOCK_PAD_LEAST := 8
 HOLD_MARGIN := 5
+
+# repairs on the routed database: hold padding off late paths, then SLVT back to LVT where setup
+# has room, from the most slack down
+ROUTE_ECO := flow/route_eco.tcl
+SLVT_GOAL := 30
+SLVT_STEPS := 60 40 25 15
 
 # own checks of the routed level
 MAX_PORT_SKEW := 30
