@@ -424,8 +424,11 @@ The crossbar carries 1,536 bits past the middle of the block for a rotation by t
 the ports pinned by word column, slice s's word w travels to group w only, and 768 wires
 cross the middle. The horizontal layers M4 and M6 give about 36 tracks per um. After power
 straps and the router's derate a 30 um strip keeps about 777 usable tracks, which is too few
-with the local wiring of the groups, so the north strip is about 40 um and carries no
-standard-cell M6 straps.
+with the local wiring of the groups, so the north strip was planned at about 40 um and
+carries no standard-cell M6 straps. With six tile entries the south strip needs more height
+for the load bus and the link's data, and the outline was kept, so the strips are 32 um
+(south) and 33 um (north). Global routing of the top shows no overflow in the north strip at
+33 um (run record of the top's strips and routed repairs).
 
 Power and IR drop
 =================
@@ -487,7 +490,7 @@ SRAMs needs about 170 um, so the 1:2 outline is set by the SRAM columns instead,
 their pins reachable fits the smaller outline. The 56% target is listed as open.
 
 The top's outline follows from the slices and the strips: six slices at a pitch of 96.3 um
-(channels of 10.0 um), a west column of 25 um, a south strip of 25 um and a north strip of 40
+(channels of 10.0 um), a west column of 25 um, a south strip of 32 um and a north strip of 33
 um give 600.2 x 239.8 um, an aspect ratio of 2.50:1.
 
 Performance
