@@ -19,7 +19,8 @@ MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py
 
 export LEVEL THREADS PLATFORM_DIR LIB_DIR MACRO_LEFS MACRO_LIBS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT
 export CORE_UTILIZATION ASPECT MACRO_HALO MACRO_HALO_X MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export SOUTH_STRIP NORTH_STRIP WEST_COLUMN CHANNEL PLACE_DENSITY SCAN_PLAN
+ASYNC_INPUTS ?=
+export SOUTH_STRIP NORTH_STRIP WEST_COLUMN CHANNEL PLACE_DENSITY SCAN_PLAN ASYNC_INPUTS
 export CTS_MAX_SKEW CTS_OPTIONS GATE_SPAN SRAM_CLOCK_LEAD PORT_CLOCK_PAD PORT_CLOCK_PAD_LEAST HOLD_MARGIN
 export CLOCK MAX_PORT_SKEW LEAD_LEAST LEAD_MOST MAX_BALANCE
 export SLVT_GOAL SLVT_STEPS FINAL_INPUT
@@ -70,7 +71,7 @@ $(B)/3_1_global_place.odb: $(B)/3_1_global_place.stamp
 	$(PNR) -log $(B)/3_1_global_place.log flow/global_place.tcl > /dev/null
 
 $(B)/3_2_scan_stitch.stamp: $(B)/3_1_global_place.odb FORCE
-	@$(STAMP) $@ $(B)/3_1_global_place.odb flow/scan_stitch.tcl
+	@$(STAMP) $@ $(B)/3_1_global_place.odb flow/scan_stitch.tcl ASYNC_INPUTS="$(ASYNC_INPUTS)"
 
 $(B)/3_2_scan_stitch.odb: $(B)/3_2_scan_stitch.stamp
 	$(PNR) -log $(B)/3_2_scan_stitch.log flow/scan_stitch.tcl > /dev/null

@@ -283,6 +283,28 @@ proc clock_root {iterm} {
 }
 
 # clocks of the registers in the fan-in of a data pin, through at most a few gates
+# asynchronous input ports (ASYNC_INPUTS) in the fan-in of a data pin, through at most a few gates
+proc async_port_fanin {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth == 0} {
+        return 0
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getName] in $::env(ASYNC_INPUTS)} {
+            return 1
+        }
+    }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal] || [[[$driver getInst] getMaster] isSequential]} continue
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [async_port_fanin $input [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 proc register_clocks {iterm depth} {
     set net [$iterm getNet]
     if {$net eq "NULL" || $depth == 0} {
@@ -394,6 +416,9 @@ foreach plan $::env(SCAN_PLAN) {
         result [expr {[dict keys $clocks] eq [list $clock]}] chain_${index}_domain "clocks [dict keys $clocks], wanted $clock"
         if {$tail ne ""} {
             set foreign [lsearch -all -inline -not -exact [register_clocks [$tail findITerm D] 3] $clock]
+            if {[async_port_fanin [$tail findITerm D] 3]} {
+                lappend foreign asynchronous
+            }
             set loads [register_count [$tail findITerm QN] 3]
             result [expr {!([llength $foreign] && $loads == 1)}] chain_${index}_end \
                 "ends on [$tail getName], with data of clocks {$foreign} and $loads registers behind it"

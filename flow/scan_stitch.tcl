@@ -102,12 +102,35 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A synchronizer's first stage loads from a register of another clock and feeds one register
-# of its own. It must be followed in its chain by that second stage, so that it feeds nothing
-# else. Qualified data behind a toggle feeds more than one register and needs no care.
+# asynchronous input ports (ASYNC_INPUTS) in the fan-in of a data pin, through at most a few gates
+proc async_port_fanin {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth == 0} {
+        return 0
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getName] in $::env(ASYNC_INPUTS)} {
+            return 1
+        }
+    }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal] || [[[$driver getInst] getMaster] isSequential]} continue
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [async_port_fanin $input [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# A synchronizer's first stage loads from a register of another clock, or from an asynchronous
+# input, and feeds one register of its own. It must be followed in its chain by that second
+# stage, so that it feeds nothing else. Qualified data behind a toggle feeds more than one
+# register and needs no care.
 set follower {}
 foreach inst $flops {
-    set foreign 0
+    set foreign [async_port_fanin [$inst findITerm D] 3]
     foreach source [register_fanin [$inst findITerm D] 3] {
         if {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]} {
             set foreign 1

@@ -24,6 +24,9 @@ PLACE_DENSITY := 0.60
 
 # scan chains by clock: clock:first:last
 SCAN_PLAN := clk:30:37 hclk:38:38
+# inputs that reach registers without a clock of their own, so that a chain never ends on the
+# first stage of their synchronizers
+ASYNC_INPUTS := rst_n
 
 # clock tree and repair
 CTS_MAX_SKEW := 20

@@ -19,3 +19,19 @@ wdec,ci-0d69eb6,detailed placement,10.0,0,10.3,-0.4,,,
 wdec,ci-0d69eb6,detailed route,-51.1,-29329.6,7.8,4.8,,0,
 wdec_slice,ci-0d69eb6,detailed placement,24.2,0,16.3,0.3,,,
 wdec_slice,ci-0d69eb6,detailed route,12.6,0,20.9,5.6,,0,
+wdec_slice,signoff-4,sign-off,14.4,0,20.6,5.9,,0,
+wdec,route-2,clock tree,-3.4,-5.0,16.5,1.4,,,
+wdec,route-2,global route,-123.9,-52683.4,12.8,0.7,0,,
+wdec,route-2,detailed route,-79.6,-94748.8,15.9,5.0,,0,
+wdec,route-3,global route,-292.0,-235090.4,6.8,1.6,0,,
+wdec,route-4,global route,-66.8,-1812.3,14.2,4.2,0,,
+wdec,route-5,global route,-69.9,-7657.7,10.7,2.0,0,,
+wdec,route-6,global route,-250.3,-111817.9,18.0,1.5,0,,
+wdec,route-7,detailed route,-18.9,-18168.9,17.1,5.1,,48,
+wdec,route-8,detailed placement,43.7,0,11.9,-1.0,,,94638
+wdec,route-8,clock tree,-8.1,-15.6,7.9,3.5,,,95484
+wdec,route-8,global route,-81.7,-43927.9,5.7,0.7,0,,97770
+wdec,route-8,detailed route,-74.1,-56509.2,8.2,5.1,,0,
+wdec,route-8,routed repairs,-16.0,-197.9,13.1,5.0,,0,97327
+wdec,route-9,routed repairs,-20.7,-136.3,13.1,5.0,,0,97327
+wdec,signoff-2,sign-off slack and ir only,-29.1,-351.2,13.0,3.6,,0,
