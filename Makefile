@@ -28,7 +28,7 @@ export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
 
 .PHONY: synth floorplan place cts grt route eco final gds early check-floorplan check-floorplan-bad abstract \
-	signoff power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
+	signoff signoff-all power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_1_floorplan.odb
@@ -142,6 +142,21 @@ power-sources: $(B)/6_final.odb
 # the level's sign-off, against this build's layout
 signoff: $(B)/6_final.gds $(if $(filter wdec,$(LEVEL)),power-sources)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) -D build=$(BUILD)
+
+# every level from its sources, the slice first, with the sign-off run and the own scripts; each
+# step runs even where an earlier one failed, and the target fails if any did
+OWN_CHECKS_wdec_slice = check-floorplan clock-report slvt-share scan-shift reset-x equivalence
+OWN_CHECKS_wdec = $(OWN_CHECKS_wdec_slice) flat-timing
+
+signoff-all:
+	@failed=0; for level in wdec_slice wdec; do \
+		$(MAKE) LEVEL=$$level gds $$([ $$level = wdec_slice ] && echo abstract) || exit 1; \
+		$(MAKE) LEVEL=$$level signoff || failed=1; \
+		for check in $(OWN_CHECKS_wdec) ; do \
+			case " $(OWN_CHECKS_wdec_slice) " in *" $$check "*) ;; *) [ $$level = wdec ] || continue ;; esac; \
+			$(MAKE) LEVEL=$$level $$check || failed=1; \
+		done; \
+	done; exit $$failed
 
 # constraints and taps of the placed design against the level's limits
 early: $(B)/3_3_place.odb

@@ -19,27 +19,41 @@ routed slice alone is in doc/images/wdec_slice.png. Both pictures are made by `m
 
 ## Targets and results
 
-Figures name the run that made them; runs/ has the records and runs/signoff.csv the slice's
-recorded sign-off figures.
+Figures name the run that made them; runs/ has the records, runs/runs.csv the table of runs and
+runs/signoff.csv the recorded sign-off figures. The slice is signed off. The top is not: its
+whole sign-off run leaves setup at SS open by 12.2 ps (listed in signoff/pending with the
+others below).
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
-| throughput | 2 weights per lane and cycle | | 2.000 (96 weights per cycle) | sign-off bench check, commit 69cf984 |
-| first-row latency | at most 16 cycles | | 14 | same |
-| setup at SS, func | no negative slack | +14.4 ps | -67.8 ps, 668 endpoints (open) | whole sign-off of each level, flow of commit ce4d522 and its top fixes |
-| setup at SS, shift | no negative slack | +4.6 ns | +135 ps | same |
-| hold at FF, both modes | no negative slack | +5.9 ps | +3.5 ps | same |
-| flat setup at SS, func | no negative slack | | -61.1 ps (open) | own script `make flat-timing` |
-| static IR drop | 0.5% slice, 2.5% top | 0.21% | 2.85% on VDD (open) | whole sign-off |
-| power at TT, workload | | 59.7 mW (52.1 in SRAMs) | 25.5 mW own logic | whole sign-off |
-| router DRC | none | 0 | 0 router markers; deck: 11,668 via and width markers in the grid (open) | whole sign-off |
-| SLVT share | at most 32% | 26.4% | 42.3% (open) | own script `make slvt-share` |
-| port-register skew | 30 ps of the mean | 8.5 ps | 32.8 ps at SS (open) | own script `make clock-report` |
-| placed WNS at SS | -34 ps or better | +24.2 ps | +10.0 ps | `make ci`, commit 0d69eb6 |
-| routed WNS at SS (flow) | no negative slack | +12.6 ps | -51.1 ps (open) | same |
+| throughput | 2 weights per lane and cycle | | 2.000 (96 weights per cycle) | sign-off bench check |
+| throughput with the ECO 2 ready threshold | same | | 2.000 | `make eco2-threshold` |
+| first-row latency | at most 16 cycles | | 14 | sign-off bench check |
+| setup at SS, func | no negative slack | +14.4 ps | -12.2 ps, 50 endpoints (open) | whole sign-off of each level |
+| setup at SS, shift | no negative slack | +4.6 ns | +277 ps | same |
+| hold at FF, both modes | no negative slack | +5.9 ps | +4.4 ps | same |
+| flat setup at SS, func | no negative slack | | -7.5 ps (open) | own script `make flat-timing` |
+| static IR drop | 0.5% slice, 2.5% top | 0.21% | 2.35% on VDD | whole sign-off |
+| power at TT, workload | | 59.7 mW (52.1 in SRAMs) | 381.5 mW with the six slices (23.4 mW own logic) | whole sign-off |
+| DRC (router; deck) | none | 0; 0 | 0; 0 | whole sign-off |
+| global-route overflow | none | 0 | 0 | flow |
+| SLVT share | at most 32% | 26.4% | 18.8% | own script `make slvt-share` |
+| port-register skew | 30 ps of the mean | 8.5 ps | 18.5 ps at SS | own script `make clock-report` |
+| clock insertion at SS | | 228 ps | 429 ps mean, 29.4 ps skew | same |
+| scan shift, every chain | passes | 5 chains | 39 chains | own script `make scan-shift` |
+| four-state reset | no control output unknown | passes | passes (RTL, synthesized, routed) | own script `make reset-x` |
+| equivalence, routed netlist to RTL | proved | proved | proved (in two steps) | `make equivalence` |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (one exclusion) | sign-off coverage check |
 | standard-cell utilization | 56% | about 26% (open) | | floorplan; the SRAM columns set the outline |
-| cells (synthesis) | estimate 40,000 and 30,000 | 13,648 | 15,919 own | doc/plan.rst, section Size |
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL | whole runs as above |
+| cells | estimate 40,000 and 30,000 | 13,648 synthesized | 18,324 own synthesized; 49,369 placed | doc/plan.rst, section Size |
+| sign-off verdict | SIGNOFF PASS | PASS | FAIL (the pending list that the run read still held rows of items that it found closed); open: setup, levels, record | whole runs as above |
+
+The slice figures come from the whole sign-off run on the build of commit a77c92d, whose
+slice layout is bit-identical to that of the later commits. The top figures come from the
+whole sign-off run on the build of commit cddfb55, and the own scripts on the same build.
+
+RTL freeze is not declared yet: the top's remaining setup misses may still call for a
+register stage on the load bus or the crossbar selects.
 
 ## Documents
 
@@ -55,14 +69,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's unit tests, the sign-off's design and testbench checks and mutants at both
-levels, the flow through placement at both levels (the slice's placed views for the top), the
-sign-off's early checks on each placed design, the floorplan check with its deliberate bad
-case, and the placed-slack check against signoff/pending.
+It runs the model's unit tests, the sign-off's design and testbench checks at both levels, the
+crossing assertions over every testbench run and the workload with the ECO 2 ready threshold,
+the mutants at both levels, the flow through detailed routing and the routed repairs at both
+levels (the slice's routed views for the top), the sign-off's early checks on each placed
+design, the floorplan and scan check with its deliberate bad case, the slack and router-marker
+check against signoff/pending, and the equivalence of each level's routed netlist to its RTL.
+
+`make signoff LEVEL=wdec_slice`, then `make signoff LEVEL=wdec`, rebuilds a level to GDS and
+runs the whole sign-off. The project's own scripts run on a built level: `clock-report`,
+`slvt-share`, `flat-timing`, `scan-shift`, `reset-x` and `equivalence`, each with a `-bad`
+twin (`scan-shift-bad`, `reset-x-bad`, `clock-report-bad`, `slvt-share-bad`,
+`flat-timing-bad`, `check-floorplan-bad`) that must see its check fail on a broken input.
 
 Other targets, each for `LEVEL=wdec_slice` (first) or `LEVEL=wdec`: `synth`, `floorplan`,
 `place`, `cts`, `grt`, `route`, `final`, `gds`, `abstract`, `early`, `check-floorplan`,
-`clock-report`, `slvt-share`, `flat-timing`, and `make pictures` for the layout pictures.
+`clock-report`, `slvt-share`, `flat-timing`, `ci-coverage`, and `make pictures` for the layout pictures.
 
 ## Tools needed
 
