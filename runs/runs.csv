@@ -35,6 +35,8 @@ wdec,route-8,detailed route,-74.1,-56509.2,8.2,5.1,,0,
 wdec,route-8,routed repairs,-16.0,-197.9,13.1,5.0,,0,97327
 wdec,route-9,routed repairs,-20.7,-136.3,13.1,5.0,,0,97327
 wdec,signoff-2,sign-off slack and ir only,-29.1,-351.2,13.0,3.6,,0,
-wdec,route-10,detailed placement,43.7,0,11.9,-1.0,,,
+wdec,route-10,detailed placement,38.9,0,11.8,-0.5,,,
+wdec,route-10,clock tree,-25.3,-53.1,10.3,4.8,,,
+wdec,route-10,global route,-9.4,-130.1,8.2,5.1,0,,
 wdec,route-10,routed repairs,0.1,0,12.2,5.1,0,0,
 wdec,signoff-3,sign-off,-12.2,-202.3,,4.4,,0,
