@@ -35,7 +35,7 @@ others below).
 | flat setup at SS, func | no negative slack | | -7.5 ps (open) | own script `make flat-timing` |
 | static IR drop | 0.5% slice, 2.5% top | 0.21% | 2.35% on VDD | whole sign-off |
 | power at TT, workload | | 59.7 mW (52.1 in SRAMs) | 381.5 mW with the six slices (23.4 mW own logic) | whole sign-off |
-| DRC (router; deck) | none | 0; 0 | 0; 0 | whole sign-off |
+| DRC (router; deck, beyond a stock block's classes) | none | 0; 0 | 0; 0 | whole sign-off |
 | global-route overflow | none | 0 | 0 | flow |
 | SLVT share | at most 32% | 26.4% | 18.8% | own script `make slvt-share` |
 | port-register skew | 30 ps of the mean | 8.5 ps | 18.5 ps at SS | own script `make clock-report` |
@@ -53,7 +53,8 @@ slice layout is bit-identical to that of the later commits. The top figures come
 whole sign-off run on the build of commit cddfb55, and the own scripts on the same build.
 
 RTL freeze is not declared yet: the top's remaining setup misses may still call for a
-register stage on the load bus or the crossbar selects.
+register stage on the load bus or the crossbar selects. `make signoff-all` has not yet been
+run in one piece from a clean checkout; its steps were run one at a time on one build.
 
 ## Documents
 
