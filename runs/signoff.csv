@@ -9,7 +9,7 @@ wdec_slice,excepted_endpoints,0
 wdec_slice,exceptions,2
 wdec_slice,hold_slack_ns,0.005876
 wdec_slice,period_ns,0.68
-wdec_slice,power_mw,59.6897
+wdec_slice,power_mw,56.19
 wdec_slice,setup_slack_ns,0.014368
 wdec_slice,synth_cells,13648
 wdec_slice,timed_endpoints,19000
