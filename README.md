@@ -33,8 +33,8 @@ others below).
 | setup at SS, shift | no negative slack | +4.6 ns | +277 ps | same |
 | hold at FF, both modes | no negative slack | +5.9 ps | +4.4 ps | same |
 | flat setup at SS, func | no negative slack | | -7.5 ps (open) | own script `make flat-timing` |
-| static IR drop | 0.5% slice, 2.5% top | 0.21% | 2.35% on VDD | whole sign-off |
-| power at TT, workload | | 59.7 mW (52.1 in SRAMs) | 381.5 mW with the six slices (23.4 mW own logic) | whole sign-off |
+| static IR drop | 0.5% slice, 2.5% top | 0.20% | 2.35% on VDD | whole sign-off |
+| power at TT, workload | | 56.2 mW (49.9 in SRAMs) | 381.5 mW with the six slices (23.4 mW own logic) | whole sign-off |
 | DRC (router; deck, beyond a stock block's classes) | none | 0; 0 | 0; 0 | whole sign-off |
 | global-route overflow | none | 0 | 0 | flow |
 | SLVT share | at most 32% | 26.4% | 18.8% | own script `make slvt-share` |
@@ -48,8 +48,8 @@ others below).
 | cells | estimate 40,000 and 30,000 | 13,648 synthesized | 18,324 own synthesized; 49,369 placed | doc/plan.rst, section Size |
 | sign-off verdict | SIGNOFF PASS | PASS | FAIL (the pending list that the run read still held rows of items that it found closed); open: setup, levels, record | whole runs as above |
 
-The slice figures come from the whole sign-off run on the build of commit a77c92d, whose
-slice layout is bit-identical to that of the later commits. The top figures come from the
+The slice figures come from the whole sign-off run (SIGNOFF PASS) on commit f0389c6, with the
+slice layout built at commit a77c92d, which is bit-identical to that of the later commits. The top figures come from the
 whole sign-off run on the build of commit cddfb55, and the own scripts on the same build.
 
 RTL freeze is not declared yet: the top's remaining setup misses may still call for a
