@@ -14,6 +14,8 @@ MACRO_LIBS_SS = $(MACRO_LIBS)
 MACRO_LIBS_FF = $(subst _ss.lib,_ff.lib,$(MACRO_LIBS))
 MACRO_LIBS_TT = $(subst _ss.lib,_tt.lib,$(MACRO_LIBS))
 STAMP = python3 flow/stamp.py
+# what every stage session reads besides its own script
+STAGE_COMMON = flow/open_stage.tcl flow/libraries.tcl tools/pnr_hooks.tcl
 PYTHON_EXE ?= python3
 MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py
 
@@ -23,7 +25,7 @@ ASYNC_INPUTS ?=
 export SOUTH_STRIP NORTH_STRIP WEST_COLUMN CHANNEL PLACE_DENSITY SCAN_PLAN ASYNC_INPUTS
 export CTS_MAX_SKEW CTS_OPTIONS GATE_SPAN SRAM_CLOCK_LEAD PORT_CLOCK_PAD PORT_CLOCK_PAD_LEAST HOLD_MARGIN
 export CLOCK MAX_PORT_SKEW LEAD_LEAST LEAD_MOST MAX_BALANCE
-export SLVT_GOAL SLVT_STEPS FINAL_INPUT
+export SETUP_MARGIN SLVT_GOAL SLVT_STEPS FINAL_INPUT
 export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
 
@@ -59,32 +61,32 @@ $(B)/2_1_floorplan.odb: $(B)/2_1_floorplan.stamp
 	$(PNR) -log $(B)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
 
 $(B)/2_2_scan_swap.stamp: $(B)/2_1_floorplan.odb FORCE
-	@$(STAMP) $@ $(B)/2_1_floorplan.odb flow/scan_swap.tcl
+	@$(STAMP) $@ $(B)/2_1_floorplan.odb flow/scan_swap.tcl $(STAGE_COMMON)
 
 $(B)/2_2_scan_swap.odb: $(B)/2_2_scan_swap.stamp
 	$(PNR) -log $(B)/2_2_scan_swap.log flow/scan_swap.tcl > /dev/null
 
 $(B)/3_1_global_place.stamp: $(B)/2_2_scan_swap.odb FORCE
-	@$(STAMP) $@ $(B)/2_2_scan_swap.odb flow/global_place.tcl flow/open_stage.tcl
+	@$(STAMP) $@ $(B)/2_2_scan_swap.odb flow/global_place.tcl $(STAGE_COMMON)
 
 $(B)/3_1_global_place.odb: $(B)/3_1_global_place.stamp
 	$(PNR) -log $(B)/3_1_global_place.log flow/global_place.tcl > /dev/null
 
 $(B)/3_2_scan_stitch.stamp: $(B)/3_1_global_place.odb FORCE
-	@$(STAMP) $@ $(B)/3_1_global_place.odb flow/scan_stitch.tcl ASYNC_INPUTS="$(ASYNC_INPUTS)"
+	@$(STAMP) $@ $(B)/3_1_global_place.odb flow/scan_stitch.tcl $(STAGE_COMMON) ASYNC_INPUTS="$(ASYNC_INPUTS)"
 
 $(B)/3_2_scan_stitch.odb: $(B)/3_2_scan_stitch.stamp
 	$(PNR) -log $(B)/3_2_scan_stitch.log flow/scan_stitch.tcl > /dev/null
 
 $(B)/3_3_place.stamp: $(B)/3_2_scan_stitch.odb FORCE
-	@$(STAMP) $@ $(B)/3_2_scan_stitch.odb flow/detail_place.tcl flow/open_stage.tcl
+	@$(STAMP) $@ $(B)/3_2_scan_stitch.odb flow/detail_place.tcl $(STAGE_COMMON)
 
 $(B)/3_3_place.odb: $(B)/3_3_place.stamp
 	$(PNR) -log $(B)/3_3_place.log flow/detail_place.tcl > /dev/null
 	@grep -A12 "^placed timing" $(B)/3_3_place.log
 
 $(B)/4_1_cts.stamp: $(B)/3_3_place.odb FORCE
-	@$(STAMP) $@ $(B)/3_3_place.odb flow/clock_tree.tcl flow/open_stage.tcl $(wildcard flow/clock_tree_$(LEVEL).tcl) \
+	@$(STAMP) $@ $(B)/3_3_place.odb flow/clock_tree.tcl $(STAGE_COMMON) $(wildcard flow/clock_tree_$(LEVEL).tcl) \
 		CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_OPTIONS="$(CTS_OPTIONS)" GATE_SPAN=$(GATE_SPAN) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) PORT_CLOCK_PAD=$(PORT_CLOCK_PAD) \
 		PORT_CLOCK_PAD_LEAST=$(PORT_CLOCK_PAD_LEAST) HOLD_MARGIN=$(HOLD_MARGIN)
 
@@ -93,7 +95,7 @@ $(B)/4_1_cts.odb: $(B)/4_1_cts.stamp
 	@grep -A2 "^clock tree timing" $(B)/4_1_cts.log
 
 $(B)/5_1_grt.stamp: $(B)/4_1_cts.odb FORCE
-	@$(STAMP) $@ $(B)/4_1_cts.odb flow/global_route.tcl flow/open_stage.tcl HOLD_MARGIN=$(HOLD_MARGIN)
+	@$(STAMP) $@ $(B)/4_1_cts.odb flow/global_route.tcl $(STAGE_COMMON) HOLD_MARGIN=$(HOLD_MARGIN)
 
 $(B)/5_1_grt.odb: $(B)/5_1_grt.stamp
 	$(PNR) -log $(B)/5_1_grt.log flow/global_route.tcl > /dev/null
@@ -101,7 +103,7 @@ $(B)/5_1_grt.odb: $(B)/5_1_grt.stamp
 	@grep "Overflow\|^Total  " $(B)/5_1_grt.log | tail -2
 
 $(B)/5_2_route.stamp: $(B)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(B)/5_1_grt.odb flow/detail_route.tcl tools/route_hooks.tcl flow/open_stage.tcl HOLD_MARGIN=$(HOLD_MARGIN)
+	@$(STAMP) $@ $(B)/5_1_grt.odb flow/detail_route.tcl $(STAGE_COMMON) HOLD_MARGIN=$(HOLD_MARGIN)
 
 $(B)/5_2_route.odb: $(B)/5_2_route.stamp
 	$(PNR) -log $(B)/5_2_route.log flow/detail_route.tcl > /dev/null
@@ -112,8 +114,8 @@ $(B)/5_2_route.odb: $(B)/5_2_route.stamp
 FINAL_INPUT = $(if $(ROUTE_ECO),5_3_eco,5_2_route)
 
 $(B)/5_3_eco.stamp: $(B)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(B)/5_2_route.odb $(ROUTE_ECO) tools/route_hooks.tcl flow/open_stage.tcl HOLD_MARGIN=$(HOLD_MARGIN) \
-		SLVT_GOAL=$(SLVT_GOAL) SLVT_STEPS="$(SLVT_STEPS)"
+	@$(STAMP) $@ $(B)/5_2_route.odb $(ROUTE_ECO) $(STAGE_COMMON) HOLD_MARGIN=$(HOLD_MARGIN) \
+		SETUP_MARGIN=$(SETUP_MARGIN) SLVT_GOAL=$(SLVT_GOAL) SLVT_STEPS="$(SLVT_STEPS)"
 
 $(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
 	$(PNR) -log $(B)/5_3_eco.log $(ROUTE_ECO) > /dev/null
@@ -122,7 +124,7 @@ $(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
 
 # fill, the DEF that sign-off reads, the netlist and the parasitics
 $(B)/6_final.stamp: $(B)/$(FINAL_INPUT).odb FORCE
-	@$(STAMP) $@ $(B)/$(FINAL_INPUT).odb flow/finish.tcl flow/open_stage.tcl
+	@$(STAMP) $@ $(B)/$(FINAL_INPUT).odb flow/finish.tcl $(STAGE_COMMON)
 
 $(B)/6_final.odb: $(B)/6_final.stamp
 	$(PNR) -log $(B)/6_final.log flow/finish.tcl > /dev/null

@@ -105,7 +105,7 @@ if {$::env(GATE_SPAN) ne ""} {
     detailed_placement
 }
 
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -root_buf BUFx12f_ASAP7_75t_L \
+build_bounded_clock_tree $::env(CTS_MAX_SKEW) -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$::env(CTS_OPTIONS)
 set_propagated_clock [all_clocks]

@@ -8,8 +8,7 @@ repair_design
 
 # setup with ideal clocks; hold waits for the clock tree. Paths that cannot meet (the scan enable
 # tree is kept as built) must not stop the repair of the others, and area is cheap in these rows.
-set_opt_config -close_reachable 1 -area_per_period 20
-repair_timing -setup -skip_pin_swap
+repair_setup_reachable 20 -skip_pin_swap
 detailed_placement
 improve_placement
 optimize_mirroring

@@ -7,7 +7,7 @@ set build $::env(BUILD_DIR)
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $build/6_final_drc.rpt
+write_router_markers $build/6_final_drc.rpt
 set report [open $build/6_final_drc.rpt]
 puts "router markers: [llength [regexp -all -inline -line {^\s*violation type} [read $report]]]"
 close $report

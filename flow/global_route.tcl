@@ -10,7 +10,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_missed_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repaired.rpt
 check_placement -verbose

@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source $::env(PNR_HOOKS)
 read_db $::env(BUILD_DIR)/$stage_input.odb
 read_sdc constraints/$::env(LEVEL).func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $rules
 
 proc timing_line {label} {
     puts "$label"
@@ -81,7 +81,7 @@ global_route -start_incremental
 if {[dict size $padding]} {
     remove_buffers {*}[dict keys $padding]
 }
-repair_design -case_ports
+repair_limits_with_case_ports
 
 # an input that repair left without its own buffer gets one back
 foreach port [$block getBTerms] {
@@ -114,11 +114,10 @@ global_route -end_incremental
 
 # Rounds that gain little still route, and narrow misses get their late nets shortened and their
 # registers' clocks moved.
-source $::env(ROUTE_HOOKS)
-repair_on_extracted_wires $rules $::env(HOLD_MARGIN) {-all_gains -more_rounds}
+repair_on_extracted_wires $rules $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) 1
 puts "router markers after the repair: [mend_router_markers]"
 puts "wiring faults after the repair: [count_wiring_faults]"
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $rules
 timing_line "timing after the repair"
 
 # Threshold recovery
