@@ -141,19 +141,19 @@ $(B)/6_final.gds: $(B)/6_final.odb flow/merge_gds.py
 power-sources: $(B)/6_final.odb
 	python3 flow/bump_sources.py $(B)/6_final.def signoff/$(LEVEL)_power.toml
 
-# the level's sign-off, against this build's layout
+# the level's sign-off, against this build's layout; RECORD=1 writes its figures to runs/signoff.csv
 signoff: $(B)/6_final.gds $(if $(filter wdec,$(LEVEL)),power-sources)
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) -D build=$(BUILD)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) -D build=$(BUILD) $(if $(RECORD),--record)
 
-# every level from its sources, the slice first, with the sign-off run and the own scripts; each
-# step runs even where an earlier one failed, and the target fails if any did
+# every level from its sources, the slice first, with the sign-off run (its figures recorded) and
+# the own scripts; each step runs even where an earlier one failed, and the target fails if any did
 OWN_CHECKS_wdec_slice = check-floorplan clock-report slvt-share scan-shift reset-x equivalence
 OWN_CHECKS_wdec = $(OWN_CHECKS_wdec_slice) flat-timing
 
 signoff-all:
 	@failed=0; for level in wdec_slice wdec; do \
 		$(MAKE) LEVEL=$$level gds $$([ $$level = wdec_slice ] && echo abstract) || exit 1; \
-		$(MAKE) LEVEL=$$level signoff || failed=1; \
+		$(MAKE) LEVEL=$$level signoff RECORD=1 || failed=1; \
 		for check in $(OWN_CHECKS_wdec) ; do \
 			case " $(OWN_CHECKS_wdec_slice) " in *" $$check "*) ;; *) [ $$level = wdec ] || continue ;; esac; \
 			$(MAKE) LEVEL=$$level $$check || failed=1; \

@@ -7,7 +7,7 @@ LEVELS = wdec_slice wdec
 .PHONY: ci ci-model ci-function ci-bench ci-mutants ci-flow ci-checks ci-verify ci-coverage pictures \
 	scan-shift scan-shift-bad reset-x reset-x-bad equivalence
 
-ci: ci-model ci-function ci-bench ci-mutants ci-flow ci-checks ci-verify
+ci: ci-model ci-function ci-bench ci-mutants ci-coverage ci-flow ci-checks ci-verify
 	@echo "ci: every step passed"
 
 # reference model
