@@ -40,3 +40,5 @@ wdec,route-10,clock tree,-25.3,-53.1,10.3,4.8,,,
 wdec,route-10,global route,-9.4,-130.1,8.2,5.1,0,,
 wdec,route-10,routed repairs,0.1,0,12.2,5.1,0,0,
 wdec,signoff-3,sign-off,-12.2,-202.3,,4.4,,0,
+wdec,margin-1,routed repairs,13.5,0,12.3,5.1,0,,
+wdec,margin-1,sign-off timing,8.8,0,,4.4,,,
