@@ -48,7 +48,7 @@ puts [format "slvt before the eco: %d of %d cells, %.1f%%" $slvt $total $share]
 # only what hold needs.
 set padding {}
 foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0] {
+        -endpoint_path_count 1 -slack_max $::env(SETUP_MARGIN)] {
     foreach pin [[$path_end path] pins] {
         set cell [get_cells -quiet -of_objects $pin]
         if {$cell eq ""} continue
@@ -176,7 +176,7 @@ foreach step $::env(SLVT_STEPS) {
     set restored 0
     for {set round 0} {$round < 10} {incr round} {
         set late [find_timing_paths -path_delay max -corner ss -group_path_count 5000 -endpoint_path_count 1 \
-            -slack_max 0]
+            -slack_max $::env(SETUP_MARGIN)]
         if {![llength $late]} break
         set undo {}
         foreach path_end $late {
