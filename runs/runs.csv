@@ -42,3 +42,6 @@ wdec,route-10,routed repairs,0.1,0,12.2,5.1,0,0,
 wdec,signoff-3,sign-off,-12.2,-202.3,,4.4,,0,
 wdec,margin-1,routed repairs,13.5,0,12.3,5.1,0,,
 wdec,margin-1,sign-off timing,8.8,0,,4.4,,,
+wdec_slice,clean-1,sign-off,14.4,0,20.6,5.9,0,0,
+wdec,clean-1,routed repairs,13.6,0,12.3,5.1,0,0,
+wdec,clean-1,sign-off,8.8,0,12.9,4.4,0,0,

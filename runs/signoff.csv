@@ -1,4 +1,20 @@
 name,figure,value
+wdec,bench_first_row_latency_cycles,14
+wdec,bench_weights_per_cycle,96
+wdec,bench_weights_per_lane_cycle,2
+wdec,cell_area_um2,7428.55
+wdec,core_area_um2,142084
+wdec,die_area_um2,143893
+wdec,excepted_endpoints,372
+wdec,exceptions,14
+wdec,hold_slack_ns,0.004381
+wdec,max_delays_ns,0.68
+wdec,period_ns,0.68
+wdec,power_mw,360.836
+wdec,setup_slack_ns,0.008752
+wdec,synth_cells,18324
+wdec,timed_endpoints,38786
+wdec,wire_length_um,841775
 wdec_slice,bench_first_row_latency_cycles,14
 wdec_slice,bench_weights_per_cycle,96
 wdec_slice,bench_weights_per_lane_cycle,2
@@ -9,23 +25,8 @@ wdec_slice,excepted_endpoints,0
 wdec_slice,exceptions,2
 wdec_slice,hold_slack_ns,0.005876
 wdec_slice,period_ns,0.68
-wdec_slice,power_mw,56.19
+wdec_slice,power_mw,56.1874
 wdec_slice,setup_slack_ns,0.014368
 wdec_slice,synth_cells,13648
 wdec_slice,timed_endpoints,19000
 wdec_slice,wire_length_um,135772
-wdec,bench_first_row_latency_cycles,14.0
-wdec,bench_weights_per_cycle,96.0
-wdec,bench_weights_per_lane_cycle,2.0
-wdec,cell_area_um2,7426.03
-wdec,core_area_um2,142083.85
-wdec,die_area_um2,143893.4
-wdec,excepted_endpoints,372
-wdec,exceptions,14
-wdec,hold_slack_ns,0.004381
-wdec,period_ns,0.68
-wdec,power_mw,381.51
-wdec,setup_slack_ns,-0.012155
-wdec,synth_cells,18324
-wdec,timed_endpoints,38786
-wdec,wire_length_um,842000.98

@@ -44,7 +44,8 @@ the steps of that stage that take back hold buffers and SLVT swaps judge late pa
 same margin. The slice keeps no margin; its routed stage is unchanged.
 
 The repair stage was run with the margin on a copy of the cddfb55 build, from its detailed
-route, and sign-off's timing was then run on it alone (``--only slack``):
+route, and sign-off's timing was then run on it alone (``--only slack``; rows margin-1 in
+runs/runs.csv):
 
 =============================================  ===============  ===============
 Figure                                         without margin   20 ps margin
