@@ -20,41 +20,61 @@ routed slice alone is in doc/images/wdec_slice.png. Both pictures are made by `m
 ## Targets and results
 
 Figures name the run that made them; runs/ has the records, runs/runs.csv the table of runs and
-runs/signoff.csv the recorded sign-off figures. The slice is signed off. The top is not: its
-whole sign-off run leaves setup at SS open by 12.2 ps (listed in signoff/pending with the
-others below).
+runs/signoff.csv the recorded sign-off figures. Both levels are signed off: `make signoff-all`
+on a clean checkout of commit b61b9bd built each level from its sources to GDS and ran the whole
+sign-off and the project's own scripts, in one run of 86 minutes, with SIGNOFF PASS at both
+levels (runs/whole_signoff.rst). The only open item is the slice's utilization (below, and in
+signoff/pending).
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
 | throughput | 2 weights per lane and cycle | | 2.000 (96 weights per cycle) | sign-off bench check |
 | throughput with the ECO 2 ready threshold | same | | 2.000 | `make eco2-threshold` |
 | first-row latency | at most 16 cycles | | 14 | sign-off bench check |
-| setup at SS, func | no negative slack | +14.4 ps | -12.2 ps, 50 endpoints (open) | whole sign-off of each level |
-| setup at SS, shift | no negative slack | +4.6 ns | +277 ps | same |
+| setup at SS, func | no negative slack | +14.4 ps, TNS 0 | +8.8 ps, TNS 0 | whole sign-off of each level |
+| setup at SS, shift | no negative slack | +4.617 ns | +277.5 ps | same |
 | hold at FF, both modes | no negative slack | +5.9 ps | +4.4 ps | same |
-| flat setup at SS, func | no negative slack | | -7.5 ps (open) | own script `make flat-timing` |
-| static IR drop | 0.5% slice, 2.5% top | 0.20% | 2.35% on VDD | whole sign-off |
-| power at TT, workload | | 56.2 mW (49.9 in SRAMs) | 381.5 mW with the six slices (23.4 mW own logic) | whole sign-off |
-| DRC (router; deck, beyond a stock block's classes) | none | 0; 0 | 0; 0 | whole sign-off |
+| flat timing, setup at SS and hold at FF, both modes | no negative slack | | +1.2 ps and +4.2 ps (func) | own script `make flat-timing` |
+| static IR drop | 0.5% slice, 2.5% top | 0.20% | 2.21% on VDD, 2.07% on VSS | whole sign-off |
+| power at TT, workload | | 56.2 mW (49.9 in SRAMs) | 360.8 mW with the six slices (23.7 mW own logic) | whole sign-off |
+| DRC (router; deck, beyond a stock block's classes) | none | 0; 0 | 0; 0 | whole sign-off (the deck on a sample of windows) |
 | global-route overflow | none | 0 | 0 | flow |
-| SLVT share | at most 32% | 26.4% | 18.8% | own script `make slvt-share` |
-| port-register skew | 30 ps of the mean | 8.5 ps | 18.5 ps at SS | own script `make clock-report` |
-| clock insertion at SS | | 228 ps | 429 ps mean, 29.4 ps skew | same |
+| SLVT share | at most 32% | 26.4% | 26.3% | own script `make slvt-share` |
+| port-register skew | 30 ps of the mean | 8.5 ps | 15.2 ps at SS | own script `make clock-report` |
+| clock insertion at SS | | 228.6 ps mean, 14.4 ps skew | 430.7 ps mean, 24.2 ps skew | same |
 | scan shift, every chain | passes | 5 chains | 39 chains | own script `make scan-shift` |
-| four-state reset | no control output unknown | passes | passes (RTL, synthesized, routed) | own script `make reset-x` |
+| four-state reset | no control output unknown | passes | passes (RTL, synthesized, routed; three orders) | own script `make reset-x` |
 | equivalence, routed netlist to RTL | proved | proved | proved (in two steps) | `make equivalence` |
-| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (one exclusion) | sign-off coverage check |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (one exclusion) | sign-off coverage check, and `make ci` |
 | standard-cell utilization | 56% | about 26% (open) | | floorplan; the SRAM columns set the outline |
-| cells | estimate 40,000 and 30,000 | 13,648 synthesized | 18,324 own synthesized; 49,369 placed | doc/plan.rst, section Size |
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL (the pending list that the run read still held rows of items that it found closed); open: setup, levels, record | whole runs as above |
+| cells | estimate 40,000 and 30,000 | 13,648 synthesized; 18,741 placed | 18,324 own synthesized; 49,370 placed | doc/plan.rst, section Size |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | whole runs as above |
 
-The slice figures come from the whole sign-off run (SIGNOFF PASS) on commit f0389c6, with the
-slice layout built at commit a77c92d, which is bit-identical to that of the later commits. The top figures come from the
-whole sign-off run on the build of commit cddfb55, and the own scripts on the same build.
+Every figure in the table comes from that run on commit b61b9bd. The commits after it change
+only documents and run records. Die sizes: slice 86.3 x 172.5 um, top 600.2 x 239.8 um.
 
-RTL freeze is not declared yet: the top's remaining setup misses may still call for a
-register stage on the load bus or the crossbar selects. `make signoff-all` has not yet been
-run in one piece from a clean checkout; its steps were run one at a time on one build.
+The top's routed repair keeps 20 ps of setup slack, because the flow's extraction reads the
+wires that cross the die up to 18 ps lighter than the sign-off's extraction of the same layout
+(runs/top_setup_margin.rst). Without that margin the top missed setup at SS by 12.2 ps.
+
+What the runs leave unchecked or open:
+
+- The slice's standard-cell utilization is about 26% against the 56% target: at this cell count
+  the two columns of four SRAMs set the 1:2 outline (signoff/pending).
+- The deck ran on a sample of windows (36 of 162 at the slice, 288 of 1,440 at the top).
+- The SRAM has typical timing views only, so paths through it are estimates.
+- runs/signoff.csv was written by the recorded run itself, so its record check has not yet
+  compared a later run against it.
+- Sign-off's bench check does not allow binds into the design, so the crossing assertions run
+  only under `make crossing-checks` (in `make ci`); one of sign-off's mutant survivors at the
+  top is caught there (runs/mutants.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit 6adb5e0: the RTL files have not changed since, and the whole
+sign-off of both levels on b61b9bd called for no RTL change. The top's last setup misses were
+closed in the flow. A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
 
 ## Documents
 
@@ -72,13 +92,15 @@ The test command, which CI runs, is
 
 It runs the model's unit tests, the sign-off's design and testbench checks at both levels, the
 crossing assertions over every testbench run and the workload with the ECO 2 ready threshold,
-the mutants at both levels, the flow through detailed routing and the routed repairs at both
+the mutants and line and branch coverage at both levels, the flow through detailed routing and the routed repairs at both
 levels (the slice's routed views for the top), the sign-off's early checks on each placed
 design, the floorplan and scan check with its deliberate bad case, the slack and router-marker
 check against signoff/pending, and the equivalence of each level's routed netlist to its RTL.
 
-`make signoff LEVEL=wdec_slice`, then `make signoff LEVEL=wdec`, rebuilds a level to GDS and
-runs the whole sign-off. The project's own scripts run on a built level: `clock-report`,
+`make signoff-all` rebuilds both levels from the sources, the slice first, and runs the whole
+sign-off of each (recording its figures in runs/signoff.csv) and the project's own scripts;
+`make signoff LEVEL=wdec_slice`, then `make signoff LEVEL=wdec`, does one level's build and
+sign-off. The project's own scripts run on a built level: `clock-report`,
 `slvt-share`, `flat-timing`, `scan-shift`, `reset-x` and `equivalence`, each with a `-bad`
 twin (`scan-shift-bad`, `reset-x-bad`, `clock-report-bad`, `slvt-share-bad`,
 `flat-timing-bad`, `check-floorplan-bad`) that must see its check fail on a broken input.
