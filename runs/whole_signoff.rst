@@ -21,6 +21,16 @@ Excerpts of the two runs' summaries, as printed::
 runs/signoff.csv rather than comparing them; the file in the repository is the one this run
 wrote.
 
+Each level's whole sign-off was then run once more on the same build, at commit 0d20152 (whose
+changes since b61b9bd are documents, run records and that file), with ``make LEVEL=... signoff``
+and no recording. Both passed, and the record check compared their figures with the file::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS wdec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+        faults
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS wdec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Items of the top's run::
 
     PASS  slack        42 of 42 items passed
