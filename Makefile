@@ -236,3 +236,4 @@ FORCE:
 
 # continuous integration and pictures
 include project.mk
+-include eco/eco.mk
