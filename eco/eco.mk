@@ -19,9 +19,9 @@ $(BUILD)/eco1/rtl.stamp: $(ECO_BASE_RTL) eco/eco1.patch eco/eco.mk
 	rm -rf $(ECO1_RTL) $@
 	mkdir -p $(ECO1_RTL)
 	cp -r rtl/. $(ECO1_RTL)
-	$(ECO_APPLY) -d $(BUILD)/eco1 < eco/eco1.patch > $(BUILD)/eco1/patch.log 2>&1 \
-		&& ! grep -q -E 'offset|fuzz' $(BUILD)/eco1/patch.log \
-		|| { cat $(BUILD)/eco1/patch.log; echo "eco1-rtl: eco/eco1.patch does not apply cleanly"; exit 1; }
+	$(ECO_APPLY) -d $(BUILD)/eco1 < eco/eco1.patch > $(BUILD)/eco1/eco1.log 2>&1 \
+		&& ! grep -q -E 'offset|fuzz' $(BUILD)/eco1/eco1.log \
+		|| { cat $(BUILD)/eco1/eco1.log; echo "eco1-rtl: eco/eco1.patch does not apply cleanly"; exit 1; }
 	touch $@
 
 $(BUILD)/eco2/rtl.stamp: $(ECO_BASE_RTL) eco/eco1.patch eco/eco2.patch eco/eco.mk
@@ -29,9 +29,10 @@ $(BUILD)/eco2/rtl.stamp: $(ECO_BASE_RTL) eco/eco1.patch eco/eco2.patch eco/eco.m
 	mkdir -p $(ECO2_RTL)
 	cp -r rtl/. $(ECO2_RTL)
 	for patch in eco/eco1.patch eco/eco2.patch; do \
-		$(ECO_APPLY) -d $(BUILD)/eco2 < $$patch > $(BUILD)/eco2/patch.log 2>&1 \
-			&& ! grep -q -E 'offset|fuzz' $(BUILD)/eco2/patch.log \
-			|| { cat $(BUILD)/eco2/patch.log; echo "eco2-rtl: $$patch does not apply cleanly"; exit 1; }; \
+		log=$(BUILD)/eco2/$$(basename $$patch .patch).log; \
+		$(ECO_APPLY) -d $(BUILD)/eco2 < $$patch > $$log 2>&1 \
+			&& ! grep -q -E 'offset|fuzz' $$log \
+			|| { cat $$log; echo "eco2-rtl: $$patch does not apply cleanly"; exit 1; }; \
 	done
 	touch $@
 
