@@ -161,13 +161,36 @@ equivalence:
 include tools/checks.mk
 include tb/bench.mk
 
-# layout pictures for the README, from each level's final DEF
-PICTURE_RESOLUTION ?= 0.3
-PICTURE_RESOLUTION_wdec ?= 0.6
+# layout pictures for the README and the plan, from the routed DEF of each level and the database
+# of its clock-tree stage. They are made again on every call: a prerequisite on the stage database
+# would let its stamp rule run the flow again in that build.
+PICTURE_DIR ?= /tmp/wdec_pictures
+PICTURE_WIDTH_wdec_slice = 1000
+PICTURE_WIDTH_wdec = 1800
 
-pictures: doc/images/wdec_slice.png doc/images/wdec.png
+pictures:
+	for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory LEVEL=$$level level-pictures || exit 1; \
+	done
 
-doc/images/%.png: $(BUILD)/%/6_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION_$*),$(PICTURE_RESOLUTION)) \
-		PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(wildcard $(BUILD)/wdec_slice/abstract/wdec_slice.lef)" \
-		PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture_$*.log 2>&1
+PICTURE_WORK = $(PICTURE_DIR)/$(LEVEL)
+PICTURE_LAYOUT = $(PYTHON_EXE) flow/picture_layout.py --lef $(CELL_LEFS) $(MACRO_LEFS) --width $(PICTURE_WIDTH_$(LEVEL))
+CLOCK_TREE_DEF = $(or $(wildcard $(B)/4_1_cts.def),$(PICTURE_WORK)/4_1_cts.def)
+
+# placement by unit and clock tree
+.PHONY: level-pictures
+level-pictures:
+	@rm -rf $(PICTURE_WORK) && mkdir -p $(PICTURE_WORK) doc/images
+	$(PICTURE_LAYOUT) --def $(B)/6_final.def --units doc/images/$(LEVEL).png --clock doc/images/$(LEVEL)_clock.png \
+		> $(PICTURE_WORK)/layout.log 2>&1 || { tail -20 $(PICTURE_WORK)/layout.log; exit 1; }
+	@cat $(PICTURE_WORK)/layout.log
+
+# congestion of a new global route of the clock-tree stage
+	$(if $(wildcard $(B)/4_1_cts.def),,PICTURE_ODB=$(B)/4_1_cts.odb PICTURE_DEF=$(CLOCK_TREE_DEF) \
+		$(PNR) flow/picture_def.tcl > $(PICTURE_WORK)/def.log 2>&1 || { tail -20 $(PICTURE_WORK)/def.log; exit 1; })
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLOCK_TREE_DEF) PICTURE_MAP=$(PICTURE_WORK)/congestion.csv \
+		openroad -gui -no_splash -exit flow/picture_congestion.tcl > $(PICTURE_WORK)/congestion.log 2>&1 \
+		|| { tail -20 $(PICTURE_WORK)/congestion.log; exit 1; }
+	$(PICTURE_LAYOUT) --def $(CLOCK_TREE_DEF) --congestion $(PICTURE_WORK)/congestion.csv doc/images/$(LEVEL)_congestion.png \
+		> $(PICTURE_WORK)/congestion_picture.log 2>&1 || { tail -20 $(PICTURE_WORK)/congestion_picture.log; exit 1; }
+	@cat $(PICTURE_WORK)/congestion_picture.log
