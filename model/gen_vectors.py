@@ -147,12 +147,15 @@ def write_tiles(folder, name, eco1):
     write_hex(folder / name, format_line, records, 96)
 
 
-def main():
-    folder = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().parent.parent / "tests" / "cases"
+def main_into(folder):
     folder.mkdir(parents=True, exist_ok=True)
     write_products(folder)
     write_tiles(folder, "tiles.hex", eco1=False)
     write_tiles(folder, "tiles_eco1.hex", eco1=True)
+
+
+def main():
+    main_into(Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().parent.parent / "tests" / "cases")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,10 @@
 import random
+import tempfile
 import unittest
 from fractions import Fraction
+from pathlib import Path
 
+import gen_vectors
 import wdec_model as model
 
 
@@ -156,6 +159,30 @@ class CodebookTest(unittest.TestCase):
         self.assertEqual(model.select_and_sign(0xC0003F80, 1, 0xFFFF, eco1=True), (0xBF80, 0x4000))
 
 
+class VectorTest(unittest.TestCase):
+    def test_committed_vectors_are_current(self):
+        cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
+        with tempfile.TemporaryDirectory() as folder:
+            gen_vectors.main_into(Path(folder))
+            for name in ("bf16_products.hex", "tiles.hex", "tiles_eco1.hex"):
+                self.assertEqual((Path(folder) / name).read_text(), (cases / name).read_text(), name)
+
+    # the golden tiles must tell the sign rules apart on both weights
+    def test_tiles_separate_sign_rules(self):
+        first_only = 0
+        second_differs = 0
+        for matrix in gen_vectors.tile_matrices():
+            for code, _ in matrix:
+                for step in range(model.STEPS):
+                    state = model.trellis_state(code, step)
+                    sign = model.hash_state(state)[1]
+                    top = state >> 15
+                    first_only += top
+                    second_differs += top != sign
+        self.assertGreater(first_only, 100)
+        self.assertGreater(second_differs, 100)
+
+
 def hand_codebook():
     entries = [0] * model.CODEBOOK_ENTRIES
     entries[0] = model.codebook_entry(0x3F80, 0x4000)
@@ -245,6 +272,94 @@ class PortTest(unittest.TestCase):
         self.assertEqual(streams[2], rows(tiles[2]))
         self.assertEqual(streams[5], rows(tiles[5]))
         self.assertEqual(model.tile_ports(first), [0, 1, 2, 3, 4, 5, 0])
+
+
+class LostTileTest(unittest.TestCase):
+    def test_lost_tile_shifts_ports(self):
+        tiles = [(number, [0] * 16) for number in range(8)]
+        taken = model.taken_matrices([tiles], {2})
+        self.assertEqual(taken, [tiles[:2] + tiles[3:]])
+        self.assertEqual(model.tile_ports(taken[0])[2:4], [2, 3])
+        self.assertEqual(taken[0][2][0], 3)
+
+    def test_lost_last_tile_joins_matrices(self):
+        first = [(number, [0] * 16) for number in range(3)]
+        second = [(number, [0] * 16) for number in range(3, 5)]
+        self.assertEqual(model.taken_matrices([first, second], {2}), [first[:2] + second])
+        self.assertEqual(model.taken_matrices([first, second], {0}), [first[1:], second])
+        self.assertEqual(model.taken_matrices([first, second], set()), [first, second])
+
+
+def link_run(latency, cycles, release_chance, eco2=True, seed=1):
+    """A sender that offers tiles back to back whenever it saw wb_ready within
+    the last latency cycles, and a dispatcher that frees an entry at random."""
+    generator = random.Random(seed)
+    ingress = model.Ingress(eco2=eco2)
+    seen = []
+    outcomes = []
+    beat = 0
+    for _ in range(cycles):
+        seen.append(ingress.ready)
+        allowed = any(seen[-1 - latency:])
+        valid = beat == 1 or allowed
+        used = ingress.ENTRIES - ingress.free
+        release = used > 0 and generator.random() < release_chance
+        outcome = ingress.cycle(valid, release)
+        if outcome is not None:
+            outcomes.append(outcome)
+            beat ^= 1
+    return outcomes
+
+
+class IngressTest(unittest.TestCase):
+    def test_ready_threshold(self):
+        for eco2, last_ready_free in ((False, 1), (True, 3)):
+            ingress = model.Ingress(eco2=eco2)
+            ingress.cycle(False)
+            free_when_ready = []
+            while ingress.free:
+                if ingress.ready:
+                    free_when_ready.append(ingress.free)
+                ingress.cycle(True)
+                ingress.cycle(True)
+            self.assertEqual(min(free_when_ready), last_ready_free)
+            self.assertFalse(ingress.ready)
+
+    def test_base_takes_no_beat_without_ready(self):
+        ingress = model.Ingress()
+        self.assertIsNone(ingress.cycle(True))
+        self.assertEqual(ingress.cycle(True), "stored")
+        for _ in range(20):
+            ingress.cycle(True)
+        self.assertEqual(ingress.free, 0)
+        self.assertIsNone(ingress.cycle(True))
+
+    def test_lost_beat_drops_its_beat_1(self):
+        ingress = model.Ingress(eco2=True)
+        for _ in range(12):
+            self.assertEqual(ingress.cycle(True), "stored")
+        self.assertEqual(ingress.cycle(True), "lost")
+        self.assertEqual(ingress.cycle(True, release=True), "dropped")
+        self.assertEqual(ingress.cycle(True), "stored")
+        self.assertEqual(ingress.cycle(True), "stored")
+        self.assertEqual(ingress.free, 0)
+
+    def test_latency_five_loses_nothing(self):
+        for seed in range(40):
+            for chance in (0.0, 0.05, 0.2, 0.5):
+                outcomes = link_run(5, 400, chance, seed=seed)
+                self.assertNotIn("lost", outcomes, f"seed {seed}, release chance {chance}")
+                self.assertGreater(len(outcomes), 10)
+
+    def test_latency_six_can_lose(self):
+        outcomes = link_run(6, 100, 0.0)
+        self.assertEqual(outcomes.count("stored"), 12)
+        self.assertEqual(outcomes[12:14], ["lost", "dropped"])
+
+    def test_sustained_latency_five(self):
+        outcomes = link_run(5, 2000, 0.375)
+        self.assertNotIn("lost", outcomes)
+        self.assertGreater(len(outcomes), 1400)
 
 
 class RegisterTest(unittest.TestCase):
@@ -366,6 +481,53 @@ class RegisterTest(unittest.TestCase):
         registers.set_main_reset(True)
         registers.reset_fabric()
         self.assertEqual(registers.read(0x004), ("OKAY", 0x002))
+
+    def test_no_overrun_in_base(self):
+        registers = self.registers
+        registers.overrun()
+        registers.synchronize()
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x001))
+
+    def test_overrun(self):
+        registers = model.RegisterModel(eco2=True)
+        registers.synchronize()
+        registers.overrun()
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x001))
+        registers.synchronize()
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x401))
+        registers.write(0x004, 0x300)
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x401))
+        registers.synchronize()
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x401))
+        registers.write(0x004, 0x400)
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x001))
+
+    def test_overrun_through_fabric_reset(self):
+        registers = model.RegisterModel(eco2=True)
+        registers.synchronize()
+        registers.overrun()
+        registers.synchronize()
+        registers.reset_fabric()
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x400))
+        registers.write(0x004, 0x400)
+        registers.overrun()
+        registers.reset_fabric()
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x000))
+        registers.synchronize()
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x401))
+
+    def test_overrun_cleared_by_main_reset(self):
+        registers = model.RegisterModel(eco2=True)
+        registers.synchronize()
+        registers.overrun()
+        registers.synchronize()
+        registers.overrun()
+        registers.set_main_reset(True)
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x002))
+        registers.overrun()
+        registers.set_main_reset(False)
+        registers.synchronize()
+        self.assertEqual(registers.read(0x004), ("OKAY", 0x001))
 
     def test_fabric_reset(self):
         registers = self.registers

@@ -199,6 +199,27 @@ def port_tile_counts(tile_count):
     return [(tile_count + PORTS - 1 - port) // PORTS for port in range(PORTS)]
 
 
+# ECO 2 takes every beat offered out of reset, so a lost tile drops out of the
+# stream and the port count runs on over the tiles taken; a lost tile with
+# wb_last leaves its matrix open until a taken tile with wb_last ends it.
+def taken_matrices(matrices, lost):
+    taken = []
+    current = []
+    number = 0
+    for matrix in matrices:
+        for position, tile in enumerate(matrix):
+            last = position == len(matrix) - 1
+            if number not in lost:
+                current.append(tile)
+                if last:
+                    taken.append(current)
+                    current = []
+            number += 1
+    if current:
+        taken.append(current)
+    return taken
+
+
 # The longest idle at the boundary after the matrix. A port that carries one
 # tile fewer than port 0 waits up to one tile time, because the next matrix
 # restarts on port 0 behind its last tile.
@@ -206,6 +227,44 @@ def boundary_idle_cycles(tile_count, lanes=8):
     counts = port_tile_counts(tile_count)
     tile_cycles = STEPS // lanes
     return [(counts[0] - count) * tile_cycles for count in counts]
+
+
+# tile buffer at the link, one call a clk cycle. wb_ready in a cycle is the
+# ready attribute left by the call before, as the register gives it. The base
+# transfers a beat only with wb_ready high; ECO 2 transfers every beat offered.
+
+class Ingress:
+    ENTRIES = 6
+
+    def __init__(self, eco2=False):
+        self.eco2 = eco2
+        self.ready_free = 3 if eco2 else 1
+        self.free = self.ENTRIES
+        self.phase = 0
+        self.lost = False
+        self.ready = False
+
+    # release frees the head entry, as the dispatcher does after its beat 1
+    def cycle(self, valid, release=False, enable=True):
+        outcome = None
+        free = self.free
+        if valid and (self.ready or self.eco2):
+            if self.phase == 0:
+                self.lost = free == 0
+                if self.lost:
+                    outcome = "lost"
+                else:
+                    free -= 1
+                    outcome = "stored"
+            else:
+                outcome = "dropped" if self.lost else "stored"
+                self.lost = False
+            self.phase ^= 1
+        if release:
+            free += 1
+        self.free = free
+        self.ready = free >= self.ready_free and (enable or self.phase == 1)
+        return outcome
 
 
 # ahb register map
@@ -219,11 +278,14 @@ class RegisterModel:
     OKAY = "OKAY"
     ERROR = "ERROR"
 
-    def __init__(self):
+    def __init__(self, eco2=False):
+        self.eco2 = eco2
         self.codebook = [0] * SRAM_WORDS
         self.main_in_reset = False
         self.main_drained = True
         self.enable_main = 0
+        self.overrun_pending = 0
+        self.overrun_flag = 0
         self.reset_fabric()
 
     # resets and main domain state
@@ -251,7 +313,16 @@ class RegisterModel:
             self.holding = None
             self.enable_main = 0
             self.idle = 0
+        if asserted:
+            self.overrun_pending = 0
+            self.overrun_flag = 0
         self.main_in_reset = asserted
+
+    # ECO 2: a beat 0 found no free entry. The main domain keeps the overrun
+    # until a status word has carried it, whatever the fabric domain does.
+    def overrun(self):
+        if self.eco2 and not self.main_in_reset:
+            self.overrun_pending = 1
 
     def set_main_drained(self, drained):
         self.main_drained = drained
@@ -265,6 +336,9 @@ class RegisterModel:
         self.enable_main = self.ctrl & 1
         self.deliver()
         self.idle = int(not self.enable_main and self.main_drained)
+        if self.overrun_pending:
+            self.overrun_flag = 1
+            self.overrun_pending = 0
 
     # The main domain acknowledges every word, so a word that finds it busy is
     # dropped and flagged rather than lost silently.
@@ -283,7 +357,8 @@ class RegisterModel:
                 | int(self.main_in_reset) << 1
                 | int(self.holding is not None) << 2
                 | self.cb_drop << 8
-                | self.cb_abort << 9)
+                | self.cb_abort << 9
+                | self.overrun_flag << 10)
 
     # bus transfers
 
@@ -314,6 +389,8 @@ class RegisterModel:
                 self.cb_drop = 0
             if (data >> 9) & 1:
                 self.cb_abort = 0
+            if (data >> 10) & 1:
+                self.overrun_flag = 0
             return self.OKAY
         if address == self.CB_ADDR:
             self.cb_addr = data & 0xFF
