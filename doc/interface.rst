@@ -228,6 +228,18 @@ read as 0.
        the CB_DATA1 write that loaded it until CB_BUSY fell, so the word may be lost; a write
        of 1 clears it
 
+Status latency
+--------------
+
+STATUS.IDLE and the sticky bits that the main domain reports reach the slave in a status word.
+The main domain sends a new word as soon as the previous one is acknowledged, so at most one is
+in flight. A word's request toggle passes a two-flop synchronizer on ``hclk`` within three
+periods and the word is taken at the next edge, 8.0 ns in all. The acknowledge returns through
+a synchronizer on ``clk`` within three periods and the next word leaves at the edge after it,
+2.72 ns. A change in the main domain at a ``clk`` edge therefore shows in STATUS within one
+round trip of 10.72 ns, for the word in flight, and one crossing of 8.0 ns: 18.72 ns, or 19 ns
+rounded up. A sticky bit that the slave sets from the word takes one ``hclk`` edge more.
+
 Codebook load
 -------------
 
@@ -369,6 +381,15 @@ Where requests meet
        drains and reports idle
    * - ``eng_stall`` against a start
      - the start waits; a start is taken only in a cycle without stall
+   * - ``eng_stall`` held high once the decoder has drained
+     - STATUS.IDLE stays 0 while ``eng_stall`` is high, unless idle was reported before the
+       stall. The main domain reports idle only after 16 ``clk`` edges at which the pipeline
+       advances (edges two after an edge at which ``eng_stall`` is sampled low) have passed
+       with decoding disabled and nothing in the decoder. A stall pauses that count and any
+       activity restarts it. If ``eng_stall`` is first sampled low again at edge F and
+       stays low, the main domain reports idle by edge F + 17 and STATUS.IDLE reads 1 within
+       19 ns after that edge (section Status latency). A stall that begins after the report
+       leaves IDLE at 1
    * - ``eng_stall`` against ingress
      - the ingress does not stall; the tile buffer fills and ``wb_ready`` falls
    * - ``wb_valid`` against a full tile buffer
@@ -429,3 +450,134 @@ the latest, so the fabric domain clears its toggles at edge 6 (12.0 ns). The mai
 must still hold its side then. If ``hresetn`` rises after edge n, the main domain's side is held
 until at least 2.0 (n + 1) + 3 x 0.68 ns, which exceeds 12.0 ns from n = 5 on (n = 4 leaves 40
 ps). The minimum is set at 6 cycles, one cycle of margin.
+
+ECO revisions
+=============
+
+The ECO 1 revision changes no port, register or timing at the ports. Only the sign of the
+weights changes (design specification, section ECO revisions). The ECO 2 revision, which
+contains ECO 1, differs from the base at the weight-buffer link and in STATUS as below.
+Everything not named here is as in the base.
+
+ECO 2 link
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - base
+     - ECO 2
+   * - ``wb_valid``
+     - a beat is offered, and is transferred at an edge at which ``wb_ready`` is high too
+     - a beat is transferred at every rising ``clk`` edge at which ``wb_valid`` is high, except
+       while the main domain is in reset (from the moment ``rst_n`` falls until two ``clk``
+       edges after it rises)
+   * - ``wb_ready``
+     - a beat offered in this cycle is taken; high with at least one free tile entry
+     - a warning with a latency of five cycles; high with at least three free tile entries
+   * - ``wb_data``, ``wb_last``
+     - the beat
+     - unchanged
+
+The sender drives ``wb_valid`` high only in cycles that carry a new beat, because a beat is
+never held waiting for ``wb_ready``. Beats alternate between beat 0 and beat 1 of a tile,
+counted from the first transfer after reset, as in the base. ``wb_ready`` is high under the
+base's conditions with ``READY_FREE`` 3: while at least three of the six entries are free and
+decoding is enabled, or, with at least three entries free, while a tile whose beat 0 was taken
+waits for its beat 1. It is low while the main domain is in reset.
+
+A sender with a ready latency of up to five cycles loses no beat: if each beat is offered in a
+cycle t such that ``wb_ready`` was high in at least one of the cycles t - 5 to t, every beat 0
+finds a free entry. The five cycles come from the two entries that are left when ``wb_ready`` falls.
+``wb_ready`` comes from a register that follows the free-entry count in the same cycle, so
+``wb_ready`` high in cycle s means at least three free entries in cycle s. Only a beat 0 takes
+an entry, and a beat 1 separates any two of them. Before a beat 0 in cycle t with t - s <= 5,
+at most two others fall in cycles s to t - 1 (in cycles t - 4 and t - 2), so at least one
+entry is still free in cycle t. Put the other way, when a beat 0 takes the third-last free
+entry and ``wb_ready`` falls, that tile's beat 1 and two more tiles, five beats, fit in what is
+left. With a latency of six, the beats 0 of cycles s, s + 2 and s + 4 can take the three
+entries while the engine stalls, and the beat 0 of cycle s + 6 finds none.
+
+A beat 0 that finds all six entries holding tiles is lost. Its tile is not decoded, its beat
+1 is dropped whatever the buffer holds by then, and STATUS.OVERRUN is set. A beat 1 never needs
+an entry of its own, so a beat 1 whose beat 0 was taken is always stored. The decoder then
+treats the stream as if the lost tile had never been sent. The port convention counts only
+the tiles taken, so in the lost tile's matrix every later tile is delivered one port lower
+(tile k + 1 on port k mod 6), and if the lost tile carried ``wb_last`` the next matrix
+continues the count until a taken tile with ``wb_last`` ends it.
+
+Beats are transferred while decoding is disabled, too. A tile that arrives after CTRL.ENABLE
+is cleared is decoded and delivered like any other, and STATUS.IDLE waits for it. A sender
+that keeps the latency sends at most five beats after ``wb_ready`` falls.
+
+ECO 2 STATUS
+------------
+
+STATUS keeps bits 0 to 9 as in the base and gains bit 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 10
+     - OVERRUN
+     - sticky: a beat 0 found no free tile entry and its tile was lost; a write of 1 clears it.
+       It reads 0 after ``rst_n`` and is kept through ``hresetn``
+
+OVERRUN reads 1 within 22 ns of the ``clk`` edge that lost the beat 0: one ``clk`` cycle to
+the main domain's pending bit, the status latency of 18.72 ns and one ``hclk`` edge at the
+slave. The main domain holds an overrun until the status word that carries it has been
+acknowledged, and the slave records the word at the next ``hclk`` edge after it arrives, even
+while ``hresetn`` is low.
+
+.. list-table:: Effect of each reset on OVERRUN
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - OVERRUN is cleared in every ``hclk`` cycle in which STATUS.MAIN_RESET reads 1, and the
+       main domain's pending overrun is cleared. No beat is transferred during the reset, and
+       the tiles in flight are lost without setting OVERRUN.
+   * - ``hresetn`` alone
+     - OVERRUN keeps its value, and no overrun is lost. An overrun whose status word the
+       crossing reset stops, or that occurs later in the fabric reset, stays pending in the
+       main domain and goes out with the first status word after the reset. OVERRUN then reads
+       1 within 14 ns after the first ``hclk`` edge at which ``hresetn`` is high: the main
+       domain's crossing reset ends within 2.72 ns, its first word leaves at the next edge,
+       crosses in 8.0 ns and is recorded at the next ``hclk`` edge, 13.4 ns in all.
+   * - both
+     - OVERRUN is cleared, as for ``rst_n``
+
+.. list-table:: Where requests meet, ECO 2
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ``wb_valid`` against a full tile buffer
+     - the beat is transferred. A beat 0 is lost and sets OVERRUN, a beat 1 whose beat 0 was
+       taken is stored
+   * - ``wb_valid`` while decoding is disabled
+     - the beat is transferred and its tile decoded; STATUS.IDLE waits for it
+   * - write 1 to OVERRUN in the cycle an overrun arrives
+     - the overrun wins: OVERRUN stays set
+   * - write 1 to OVERRUN in a cycle in which MAIN_RESET reads 1
+     - OVERRUN reads 0 either way
+   * - overrun during ``hresetn``
+     - OVERRUN reads 1 after the reset
+   * - ``rst_n`` falling in the cycle a beat is offered
+     - the beat is not transferred, as in the base
+
+Recovery from an overrun
+------------------------
+
+The decoder cannot tell which tile was lost. Software that reads OVERRUN as 1 treats every
+matrix sent since it last read OVERRUN as 0 as wrong. It clears CTRL.ENABLE, waits for
+STATUS.IDLE, and has the system assert ``rst_n`` for its minimum length, which restarts the
+tile count on port 0 and clears OVERRUN while keeping the codebook. After STATUS.MAIN_RESET
+has returned to 0 it sets CTRL.ENABLE again and has the weight buffer send those matrices
+again. Without a main reset, a write of 1 clears OVERRUN, and the tile count restarts only at
+the next taken tile with ``wb_last``.

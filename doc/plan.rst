@@ -95,8 +95,8 @@ entry's ``w1``, with its sign bit inverted when the hash's sign bit is 1. Negati
 value is the inversion of bit 15 and applies to every encoding, NaN included.
 
 ECO 1 later changes this rule: both weights are inverted when the state's top bit ``s[15]``
-is set. The base design keeps the select and sign stage at two or three gates so that the
-change still fits the four gates that the read cycle allows.
+is set (section ECO revisions). The base design keeps the select and sign stage at two or
+three gates so that the change still fits the four gates that the read cycle allows.
 
 Rows and scaling
 ----------------
@@ -175,8 +175,8 @@ outcomes of the handshake, so ``wb_valid`` only selects between them. The ingres
 buffer do not stall. They fill, and ``wb_ready`` falls.
 
 ``READY_FREE`` is 1 in the base design. ECO 2 sets it to 3, which drops ``wb_ready`` while fewer
-than three entries are free and changes nothing else. The entry count is chosen for that
-threshold. With four entries, ready would be high only while at most one entry is used, so the
+than three entries are free, and also changes which beats are transferred (section ECO
+revisions). The entry count is chosen for that threshold. With four entries, ready would be high only while at most one entry is used, so the
 link could bring a tile only every third cycle. That is 0.333 tiles a cycle against the 0.375
 that the six slices take, or 2.0 x 0.333 / 0.375 = 1.78 weights per lane and cycle. With six
 entries the sustained workload at the ECO 2 threshold gives 2.0.
@@ -500,3 +500,168 @@ At eight lanes each slice emits a row of 16 weights per cycle, so the block give
 per cycle, 2 per lane per cycle. The link supplies one tile every two cycles, and the six
 slices consume one tile every 16/6 cycles, so the link is not the limit. The testbench reports
 ``FIGURE weights_per_lane_cycle`` from one long matrix and ``FIGURE first_row_latency_cycles``.
+
+ECO revisions
+=============
+
+After netlist freeze the design takes two functional ECOs, ECO 1 in the slice and ECO 2 at
+the top. The frozen RTL stays as it is. Each ECO is a patch of it (eco/eco1.patch and
+eco/eco2.patch), which ``make eco1-rtl`` and ``make eco2-rtl`` apply to a copy under the build
+folder, and a script on the frozen database. A patch that needs fuzz or an offset to apply is
+refused. Each ECO adds or moves at most 150 cells a level, keeps the netlists, placement and
+clock trees, joins its new flops to existing clock leaves and scan chains, and is proved equal
+to the patched RTL.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - slice
+     - top
+     - RTL
+     - design description
+   * - base
+     - base
+     - base
+     - ``rtl/``
+     - ``designs/wdec_slice.json``, ``design.json``
+   * - ECO 1
+     - ECO 1
+     - base cells, signed off on the ECO 1 slice's views, GDS and scan chain lengths
+     - ``rtl/`` with eco1.patch (``build/eco1/rtl``)
+     - ``designs/wdec_slice_eco1.json``
+   * - ECO 2
+     - ECO 1
+     - ECO 2
+     - ``rtl/`` with eco1.patch and eco2.patch (``build/eco2/rtl``)
+     - ``designs/wdec_eco2.json``
+
+No register holds a revision number. At the ports the revisions differ as follows. ECO 1
+inverts the first weight of every step whose ``s[15]`` is 1, and the second weight of every
+step whose ``s[15]`` differs from the hash's sign bit, so tests/cases/tiles.hex and
+tests/cases/tiles_eco1.hex each pass on one revision only. ECO 2 holds ``wb_ready`` low with
+one or two free tile entries, where the base holds it high, and only ECO 2 can set STATUS bit
+10.
+
+ECO 1: sign rule (slice)
+------------------------
+
+Step t gives weights 2t (the entry's ``w0``) and 2t+1 (its ``w1``). Under ECO 1 both have
+bit 15 inverted when bit 15 of step t's state is 1, and neither is inverted otherwise. The
+hash's sign bit ``p[15]`` is no longer used. The index, the pair select and the rest of the
+pipeline are unchanged. The reference model applies the rule with ``eco1=True``, and
+tests/cases/tiles_eco1.hex holds the golden tiles under it.
+
+``s[15]`` must meet the entry read for the same state at the select stage, so it passes the
+four registers that the index passes. The chain that carried the hash's sign bit in the base
+carries ``s[15]`` instead, and one register is added in front of it.
+
+.. list-table:: Sign chain of a lane
+   :header-rows: 1
+
+   * - stage
+     - register
+     - base
+     - ECO 1
+   * - hash 1
+     - ``u_hash.top_bit_q`` (new)
+     -
+     - ``state[15]``
+   * - hash 2
+     - ``u_hash.sign``
+     - ``p[15]``
+     - ``top_bit_q``
+   * - address
+     - ``negate_q``
+     - sign
+     - sign
+   * - read
+     - ``read_negate``
+     - sign
+     - sign
+   * - select and sign
+     - ``u_select.first_weight[15]``, ``u_select.second_weight[15]``
+     - second weight XOR sign
+     - both weights XOR sign
+
+``top_bit_q`` is clocked by the lane's hash 1 stage gate, like the other hash 1 registers, so it
+holds through a stall. It must not be on the ungated ``clk``, where it would advance during a
+stall, nor on the clock net that feeds the SRAM's clock gate, which would change the SRAM clock
+lead. The select and sign stage stays at a 2:1 selection and an XOR after the SRAM output,
+three gates of the four that the read cycle allows, because the first weight's sign bit gains
+the XOR that the second weight's already has.
+
+ECO 1 adds one flop and one XOR a lane, 16 cells a slice. The adder bit that formed ``p[15]``
+loses its load. Synthesis of the patched slice gave 4,293 registers against the base's 4,285,
+the eight ``top_bit_q`` on the same gated clock net as the other hash 1 registers. The eight
+new flops join the slice's scan chains, so the top's revision for ECO 1 is signed off with the
+slice's new chain lengths.
+
+ECO 2: ready warning and overrun flag (top)
+-------------------------------------------
+
+The weight buffer's next stepping sees ``wb_ready`` late. Under ECO 2 a beat is transferred
+in every cycle in which ``wb_valid`` is high and the main domain is out of reset, whatever
+``wb_ready`` shows. ``wb_ready`` falls while fewer than three of the six tile entries are free
+(``READY_FREE`` 3) and becomes a warning, whose latency follows from the two entries left
+when it falls. A beat 0 that finds no free entry is lost and sets the sticky flag
+STATUS.OVERRUN, and its beat 1 is dropped. The ports, the latency, the register and each
+reset's effect are given in the interface document (sections ECO 2 link and ECO 2 STATUS).
+
+The base already counts beats at the pins, allocates an entry on beat 0 only and drops a beat
+1 whose beat 0 was lost (``lost_q``), so ECO 2 changes only the transfer condition, the
+threshold and the flag. ``lost_q`` is high from a lost beat 0 until the next beat, and
+``in_beat_q`` is low only in the cycle after a beat 0, so their AND marks each overrun in
+exactly one cycle.
+
+The flag crosses to the fabric domain in the status word. In the main domain the overrun waits
+in ``overrun_q`` until a status word takes it, and rides in ``overrun_sent_q`` until that
+word is acknowledged. The crossing acknowledges a status word when it arrives, and the slave
+sets its flag at the next ``hclk`` edge after it whether or not ``hresetn`` is low. A crossing reset
+from either reset can stop a word in flight, so it returns ``overrun_sent_q`` to
+``overrun_q``. Only the main reset clears the two, so a fabric reset alone loses no overrun.
+The slave's flag is cleared by a write of 1 and by the main reset as the fabric domain sees it
+(STATUS.MAIN_RESET), and ``hresetn`` leaves it as it is.
+
+Every existing register keeps its name and bit, so that the equivalence proof matches the
+frozen netlist register by register. The status word between the domains keeps the pending
+drop at bit 0 and the idle report at bit 1, and carries the overrun at bit 2. STATUS bits 0 to
+9 are unchanged, and OVERRUN takes bit 10, the next above them. No module is renamed: the
+status crossing ``u_cdc_status`` widens through its ``WIDTH`` parameter (``STATUS_EVENTS + 2``),
+and because synthesis writes a flat netlist whose register names carry the instance path
+(``u_cdc_status.hold_q[1]``), the widened instance's existing registers keep their names.
+
+.. list-table:: Cells that ECO 2 adds (estimates)
+   :header-rows: 1
+
+   * - unit
+     - change
+     - new registers
+     - cells
+   * - ingress
+     - transfer without ``wb_ready``, threshold 3 in the ready comparisons (gates changed, not
+       added), overrun marker
+     -
+     - 2
+   * - status, main domain
+     - overrun held until acknowledged
+     - ``u_status.overrun_q``, ``u_status.overrun_sent_q``
+     - 7
+   * - status crossing
+     - third bit of the status word
+     - ``u_cdc_status.hold_q[2]``, ``u_cdc_status.data_q[2]``
+     - 4
+   * - AHB slave
+     - STATUS.OVERRUN, write 1 to clear, read multiplexer bit 10
+     - ``u_ahb_slave.overrun_q``
+     - 6
+   * - total
+     -
+     - 5
+     - about 19
+
+Synthesis of the patched top gave 18,343 cells and 7,407 registers against the base's 18,330
+and 7,402, with the five registers above under those names.
