@@ -8,7 +8,14 @@
    logic [15:0] sum;
  
    // partial products of s * s = (h * 256 + l)^2
-@@ -27,6 +28,7 @@
+@@ -21,12 +22,13 @@
+   assign low_square = low * low;
+   assign high_square = high * high;
+ 
+-  // only product bits 24:15 are used; bits 8:0 of l * l cannot carry into them,
++  // only product bits 24:16 are used; bits 8:0 of l * l cannot carry into them,
+   // and bit 1 of a square is always zero, so neither is registered
+   always_ff @(posedge square_clk) begin
      low_square_q <= low_square[15:9];
      cross_q <= low * high;
      high_square_q <= {high_square[8:2], high_square[0]};
