@@ -1,0 +1,446 @@
+set ::clock_tree_built 1
+set stage_input 6_0_base
+source flow/open_stage.tcl
+set build $::env(BUILD_DIR)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc timing_line {label} {
+    puts "$label"
+    foreach corner {ss ff} {
+        puts "  $corner setup wns [format %.1f [worst_slack -max -corner $corner]] ps\
+              tns [format %.1f [total_negative_slack -max -corner $corner]] ps\
+              hold wns [format %.1f [worst_slack -min -corner $corner]] ps\
+              tns [format %.1f [total_negative_slack -min -corner $corner]] ps"
+    }
+}
+
+# names as the netlists write them, without the database's escapes
+proc plain {name} {
+    string map {\\ {}} $name
+}
+
+proc stored {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+set insts {}
+foreach inst [$block getInsts] {
+    dict set insts [plain [$inst getName]] $inst
+}
+set nets {}
+foreach net [$block getNets] {
+    dict set nets [plain [$net getName]] $net
+}
+
+proc inst_of {name} {
+    if {![dict exists $::insts $name]} {
+        error "eco: no instance $name"
+    }
+    dict get $::insts $name
+}
+
+proc net_of {name} {
+    if {![dict exists $::nets $name]} {
+        error "eco: no net $name"
+    }
+    dict get $::nets $name
+}
+
+# a net that the flow keeps from repair (the scan enable tree) takes new pins all the same
+proc attach {iterm net} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $kept
+}
+
+proc detach {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $kept
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+remove_fillers
+global_route -start_incremental
+
+# edit list
+set added {}
+set is_added {}
+set watched {}
+set clocks {}
+set scans {}
+set touched {}
+set removed 0
+set edits [open $::env(EDITS)]
+foreach line [split [read $edits] \n] {
+    set words [split [string trim $line]]
+    switch -- [lindex $words 0] {
+        net {
+            set name [lindex $words 1]
+            dict set nets $name [odb::dbNet_create $block $name]
+        }
+        add {
+            lassign $words - name master_name
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "eco: no master $master_name"
+            }
+            set inst [odb::dbInst_create $block $master [stored $name]]
+            dict set insts $name $inst
+            lappend added $inst
+            dict set is_added $inst 1
+        }
+        connect {
+            lassign $words - name pin net_name
+            set net [net_of $net_name]
+            set iterm [[inst_of $name] findITerm $pin]
+            attach $iterm $net
+            dict set touched $net 1
+            if {[[[inst_of $name] getMaster] isSequential] && $pin eq "D"} {
+                lappend watched $iterm
+            }
+        }
+        disconnect {
+            lassign $words - name pin
+            set iterm [[inst_of $name] findITerm $pin]
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [$iterm getNet] 1
+            }
+            detach $iterm
+        }
+        remove {
+            set inst [inst_of [lindex $words 1]]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                    dict set touched [$iterm getNet] 1
+                }
+            }
+            odb::dbInst_destroy $inst
+            dict unset insts [lindex $words 1]
+            incr removed
+        }
+        clock {
+            lappend clocks [lindex $words 1] [lindex $words 2]
+        }
+        scan {
+            lappend scans [lindex $words 1]
+        }
+        "" {}
+        default {
+            error "eco: unknown edit $line"
+        }
+    }
+}
+close $edits
+puts "eco edits: [llength $added] cells added, $removed removed"
+
+# nets left without pins by the edits
+foreach net [dict keys $touched] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched $net
+        odb::dbNet_destroy $net
+    }
+}
+
+# new cells near what they connect to; cells that connect only to other new cells follow them
+set placed {}
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $added {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $is_added $neighbour] && ![dict exists $placed $neighbour]} continue
+                if {[$net getSigType] eq "CLOCK"} continue
+                lassign [center $neighbour] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs]} {
+            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $inst setPlacementStatus PLACED
+            dict set placed $inst 1
+        }
+    }
+}
+foreach inst $added {
+    if {![dict exists $placed $inst]} {
+        error "eco: no place found for [$inst getName]"
+    }
+}
+
+# clock source of a register or gate: through gates, buffers and inverters back to a port
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match ICG* $cell]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV)} $cell]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Clock leaves below a gate or a port: nets whose loads are registers only. The walk stops at
+# other gates, so an ungated leaf is never taken for a gated register, and the leaf that feeds
+# the SRAM gate's buffer is never a leaf of this kind.
+proc clock_leaves {source} {
+    if {[dict exists $::insts $source]} {
+        set start [[[inst_of $source] findITerm GCLK] getNet]
+    } else {
+        set start [[$::block findBTerm $source] getNet]
+    }
+    set leaves {}
+    set queue [list $start]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set sinks {}
+        set only_registers 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $cell]} {
+                lappend queue [[$inst findITerm Y] getNet]
+                set only_registers 0
+            } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $cell] && [$iterm getMTerm] ne "NULL"
+                    && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks $inst
+            } else {
+                set only_registers 0
+            }
+        }
+        if {$only_registers && [llength $sinks]} {
+            lappend leaves [list $net $sinks]
+        }
+    }
+    return $leaves
+}
+
+foreach {name source} $clocks {
+    set inst [inst_of $name]
+    set here [center $inst]
+    set best ""
+    foreach leaf [clock_leaves $source] {
+        lassign $leaf net sinks
+        set xs 0
+        set ys 0
+        foreach sink $sinks {
+            lassign [center $sink] x y
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+        }
+        set gap [distance $here [list [expr {$xs / [llength $sinks]}] [expr {$ys / [llength $sinks]}]]]
+        if {$best eq "" || $gap < [lindex $best 1]} {
+            set best [list $net $gap]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no clock leaf below $source for $name"
+    }
+    attach [$inst findITerm CLK] [lindex $best 0]
+    dict set touched [lindex $best 0] 1
+    puts "clock leaf of $name: [[lindex $best 0] getName], [format %.1f [ord::dbu_to_microns [lindex $best 1]]] um from its registers"
+}
+
+# scan: each new register follows the nearest register of its clock in an existing chain, unless
+# that one is the first stage of a synchronizer, whose chain successor must stay its second stage
+# the next scan input after a register, through any buffers and inverters on the way
+proc scan_successor {inst} {
+    set queue [list [[$inst findITerm QN] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_buffer_* [$load getName]]} {
+                return $iterm
+            }
+            if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                lappend queue [[$load findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+proc chain_of {inst} {
+    for {set step 0} {$step < 100000} {incr step} {
+        set next [scan_successor $inst]
+        if {$next eq ""} {
+            error "eco: the scan chain through [$inst getName] does not reach a scan output"
+        }
+        set successor [$next getInst]
+        if {[regexp {^scan_out_buffer_(\d+)$} [$successor getName] -> index]} {
+            return $index
+        }
+        set inst $successor
+    }
+    return ""
+}
+
+set chain_growth {}
+set chain_tails {}
+foreach name $scans {
+    set inst [inst_of $name]
+    set root [clock_root [$inst findITerm CLK]]
+    set leaf [[$inst findITerm CLK] getNet]
+    set here [center $inst]
+
+    # registers on the same clock leaf first, so that the shift path sees no skew
+    set candidates {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]} continue
+        if {[dict exists $is_added $other]} continue
+        set gap [distance $here [center $other]]
+        if {[[$other findITerm CLK] getNet] ne $leaf} {
+            incr gap 1000000000
+        }
+        lappend candidates [list $other $gap]
+    }
+    set chosen ""
+    foreach candidate [lsort -integer -index 1 $candidates] {
+        set other [lindex $candidate 0]
+        if {[clock_root [$other findITerm CLK]] ne $root} continue
+        set next [scan_successor $other]
+        if {$next eq ""} continue
+        set follower [$next getInst]
+        set d_net [expr {[$follower findITerm D] ne "NULL" ? [[$follower findITerm D] getNet] : "NULL"}]
+        if {$d_net ne "NULL" && $d_net eq [[$other findITerm QN] getNet]} continue
+        set chosen $other
+        break
+    }
+    if {$chosen eq ""} {
+        error "eco: no scan chain register near $name"
+    }
+    set next [scan_successor $chosen]
+    set chosen_out [$next getNet]
+    set own_out [[$inst findITerm QN] getNet]
+    detach $next
+    attach $next $own_out
+    attach [$inst findITerm SI] $chosen_out
+    attach [$inst findITerm SE] [[$chosen findITerm SE] getNet]
+    foreach net [list $chosen_out $own_out [[$chosen findITerm SE] getNet]] {
+        dict set touched $net 1
+    }
+    set chain [chain_of $inst]
+    dict incr chain_growth $chain
+    if {[string match scan_out_buffer_* [[$next getInst] getName]]} {
+        dict set chain_tails $chain [$inst getName]
+    }
+    puts "scan: $name after [$chosen getName] in chain $chain"
+}
+
+# chain record of the revision
+set base_chains [open $::env(BASE_CHAINS)]
+set chains [open $build/scan_chains.tsv w]
+foreach line [split [string trimright [read $base_chains] \n] \n] {
+    lassign [split $line \t] index clock count first last
+    if {[dict exists $chain_growth $index]} {
+        incr count [dict get $chain_growth $index]
+    }
+    if {[dict exists $chain_tails $index]} {
+        set last [dict get $chain_tails $index]
+    }
+    puts $chains [join [list $index $clock $count $first $last] \t]
+}
+close $base_chains
+close $chains
+
+# Legalize the new cells alone: every other cell is locked for the step and gets its status back
+# after it.
+set status {}
+foreach inst [$block getInsts] {
+    if {[dict exists $is_added $inst]} continue
+    dict set status $inst [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {inst value} $status {
+    $inst setPlacementStatus $value
+}
+check_placement -verbose
+
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            dict set touched [$iterm getNet] 1
+        }
+    }
+}
+global_connect
+
+# wires of every net whose pins changed go, and the router draws them again
+set rerouted 0
+foreach net [dict keys $touched] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "nets to route again: $rerouted"
+global_route -end_incremental
+detailed_route -output_drc $build/6_1_eco_drc.rpt -verbose 1
+puts "router markers: [mend_router_markers]"
+puts "antenna violations: [check_antennas -report_file $build/6_1_eco_antenna.rpt]"
+puts "wiring faults: [count_wiring_faults]"
+
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+timing_line "eco timing"
+
+report_checks -path_delay min -corner ff -group_path_count 5 > $build/6_1_eco_hold_ff.rpt
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {fanout cap slew} > $build/6_1_eco_setup_ss.rpt
+
+# slack at the registers whose inputs changed
+puts "slack at the changed registers"
+foreach iterm $watched {
+    set pin [sta::db_to_sta_pin $iterm]
+    puts "  [[$iterm getInst] getName]/D setup [format %.1f [get_property $pin slack_max]] ps\
+          hold [format %.1f [get_property $pin slack_min]] ps"
+}
+
+write_db $build/6_1_eco.odb
