@@ -14,6 +14,9 @@ MACRO_LIBS_SS = $(MACRO_LIBS)
 MACRO_LIBS_FF = $(subst _ss.lib,_ff.lib,$(MACRO_LIBS))
 MACRO_LIBS_TT = $(subst _ss.lib,_tt.lib,$(MACRO_LIBS))
 STAMP = python3 flow/stamp.py
+# the extraction that sign-off's timing reads, run by OpenROAD from a stage's DEF
+OPENROAD ?= openroad
+RC_EXTRACTION = flow/extract_rc.tcl flow/lefs.tcl
 # what every stage session reads besides its own script
 STAGE_COMMON = flow/open_stage.tcl flow/libraries.tcl tools/pnr_hooks.tcl
 PYTHON_EXE ?= python3
@@ -25,7 +28,7 @@ ASYNC_INPUTS ?=
 export SOUTH_STRIP NORTH_STRIP WEST_COLUMN CHANNEL PLACE_DENSITY SCAN_PLAN ASYNC_INPUTS
 export CTS_MAX_SKEW CTS_OPTIONS GATE_SPAN SRAM_CLOCK_LEAD PORT_CLOCK_PAD PORT_CLOCK_PAD_LEAST HOLD_MARGIN
 export CLOCK MAX_PORT_SKEW LEAD_LEAST LEAD_MOST MAX_BALANCE
-export SETUP_MARGIN SLVT_GOAL SLVT_STEPS FINAL_INPUT
+export SETUP_MARGIN SLVT_GOAL SLVT_STEPS FINAL_INPUT RC_MARGIN OPENROAD
 export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
 
@@ -110,8 +113,8 @@ $(B)/5_2_route.odb: $(B)/5_2_route.stamp
 	@grep "^router markers\|^antenna violations\|^wiring faults" $(B)/5_2_route.log
 	@grep -A2 "^routed timing" $(B)/5_2_route.log
 
-# repairs of the routed database that a level's settings name, as a stage of their own
-FINAL_INPUT = $(if $(ROUTE_ECO),5_3_eco,5_2_route)
+# repairs of the routed database that a level's settings name, as stages of their own
+FINAL_INPUT = $(if $(RC_REPAIR),5_4_rc,$(if $(ROUTE_ECO),5_3_eco,5_2_route))
 
 $(B)/5_3_eco.stamp: $(B)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(B)/5_2_route.odb $(ROUTE_ECO) $(STAGE_COMMON) HOLD_MARGIN=$(HOLD_MARGIN) \
@@ -122,9 +125,18 @@ $(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
 	@grep "^slvt after" $(B)/5_3_eco.log
 	@grep -A2 "^eco timing" $(B)/5_3_eco.log
 
+# setup repair on the parasitics that sign-off reads
+$(B)/5_4_rc.stamp: $(B)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(B)/5_3_eco.odb flow/rc_repair.tcl $(RC_EXTRACTION) $(STAGE_COMMON) HOLD_MARGIN=$(HOLD_MARGIN) \
+		RC_MARGIN=$(RC_MARGIN)
+
+$(B)/5_4_rc.odb: $(B)/5_4_rc.stamp
+	$(PNR) -log $(B)/5_4_rc.log flow/rc_repair.tcl > /dev/null
+	@grep -A2 "^round" $(B)/5_4_rc.log
+
 # fill, the DEF that sign-off reads, the netlist and the parasitics
 $(B)/6_final.stamp: $(B)/$(FINAL_INPUT).odb FORCE
-	@$(STAMP) $@ $(B)/$(FINAL_INPUT).odb flow/finish.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(B)/$(FINAL_INPUT).odb flow/finish.tcl $(RC_EXTRACTION) $(STAGE_COMMON)
 
 $(B)/6_final.odb: $(B)/6_final.stamp
 	$(PNR) -log $(B)/6_final.log flow/finish.tcl > /dev/null
@@ -213,17 +225,19 @@ slvt-share-bad: $(B)/6_final.odb
 	fi
 	@echo "slvt-share refused a ceiling of 1%, as it must"
 
-# the top with every slice's own netlist and parasitics, both modes
+# the top with every slice's own netlist and parasitics, each mode and corner a session; the
+# levels' final parasitics are sign-off's extraction (runs/flat_timing_correlation.rst)
 FLAT_TIMING = SLICE_BUILD=$(BUILD)/wdec_slice TOP_BUILD=$(BUILD)/wdec $(PNR) flow/flat_timing.tcl
 
 flat-timing:
-	@failed=0; for mode in func shift; do \
-		MODE=$$mode LEAST_SLACK=$(FLAT_LEAST_SLACK) $(FLAT_TIMING) > $(BUILD)/wdec/flat_$$mode.log 2>&1 || failed=1; \
-		grep -A6 "^flat timing" $(BUILD)/wdec/flat_$$mode.log | grep -v "^\[\|^wrote"; \
-	done; exit $$failed
+	@failed=0; for mode in func shift; do for corner in ss ff; do \
+		MODE=$$mode CORNER=$$corner LEAST_SLACK=$(FLAT_LEAST_SLACK) $(FLAT_TIMING) \
+			> $(BUILD)/wdec/flat_$$mode.$$corner.log 2>&1 || failed=1; \
+		grep -A2 "^flat timing" $(BUILD)/wdec/flat_$$mode.$$corner.log; \
+	done; done; exit $$failed
 
 flat-timing-bad:
-	@if MODE=shift LEAST_SLACK=1000 $(FLAT_TIMING) > $(BUILD)/wdec/flat_bad.log 2>&1; then \
+	@if MODE=shift CORNER=ss LEAST_SLACK=1000 $(FLAT_TIMING) > $(BUILD)/wdec/flat_bad.log 2>&1; then \
 		echo "flat-timing passed a least slack of 1 ns"; exit 1; \
 	fi
 	@grep "wns" $(BUILD)/wdec/flat_bad.log
@@ -237,3 +251,4 @@ FORCE:
 # continuous integration and pictures
 include project.mk
 -include eco/eco.mk
+include flow/handoff.mk

@@ -16,7 +16,7 @@ set ::abstract_view 1
 set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL).func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(BUILD_DIR)/6_final.spef
+read_spef $::env(BUILD_DIR)/6_final_flow.spef
 
 set views $::env(BUILD_DIR)/abstract
 write_timing_model -library_name $::env(LEVEL)_$corner $views/$::env(LEVEL)_$corner.lib

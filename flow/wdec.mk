@@ -41,11 +41,13 @@ HOLD_MARGIN := 5
 # repairs on the routed database: hold padding off late paths, then SLVT back to LVT where setup
 # has room, from the most slack down
 ROUTE_ECO := flow/route_eco.tcl
-# The flow's extraction reads the wires that cross the die lighter than sign-off's: on the same
-# routed top, the worst endpoint had +2.5 ps with the flow's parasitics and -12.2 ps with
-# sign-off's, and the optimistic side of the differences reached 18 ps, on the codebook word, the
-# load bus and the crossbar inputs. The routed repair keeps this much setup slack (ps).
-SETUP_MARGIN := 20
+# The routed repair judges the flow's own extraction, which reads the die-crossing wires up to
+# 17 ps lighter than sign-off's and others up to 33 ps heavier, so it keeps no setup margin: the
+# next stage repairs on sign-off's parasitics instead (runs/top_rc_correlation.rst).
+SETUP_MARGIN := 0
+RC_REPAIR := 1
+# what the round's own reading of the repaired wires may differ from the next extraction (ps)
+RC_MARGIN := 2
 SLVT_GOAL := 30
 SLVT_STEPS := 60 40 25 15
 
