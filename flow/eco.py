@@ -732,6 +732,9 @@ def main():
 
     edits = Edits(patch, scan_master=True)
     edits.apply()
+    for endpoint, net, base_net in patch.changed:
+        if endpoint[0] != "port" and endpoint[0] in routed.insts:
+            edits.lines.append(f"changed {endpoint[0]}")
 
     with open(args.edits, "w") as handle:
         handle.write("\n".join(edits.lines) + "\n")

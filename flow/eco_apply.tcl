@@ -84,6 +84,7 @@ set is_added {}
 set watched {}
 set clocks {}
 set scans {}
+set changed_registers {}
 set touched {}
 set removed 0
 set edits [open $::env(EDITS)]
@@ -140,6 +141,9 @@ foreach line [split [read $edits] \n] {
         scan {
             lappend scans [lindex $words 1]
         }
+        changed {
+            lappend changed_registers [inst_of [lindex $words 1]]
+        }
         "" {}
         default {
             error "eco: unknown edit $line"
@@ -157,7 +161,9 @@ foreach net [dict keys $touched] {
     }
 }
 
-# new cells near what they connect to; cells that connect only to other new cells follow them
+# New cells go to the middle of their inputs' drivers and their outputs' loads. Other loads of an
+# input net are left out, so that a reset or enable net with a large fanout does not pull a cell to
+# the middle of the die.
 set placed {}
 for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $added {
@@ -165,15 +171,20 @@ for {set pass 0} {$pass < 4} {incr pass} {
         set ys {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst} continue
+                if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
                 if {[dict exists $is_added $neighbour] && ![dict exists $placed $neighbour]} continue
-                if {[$net getSigType] eq "CLOCK"} continue
                 lassign [center $neighbour] x y
                 lappend xs $x
                 lappend ys $y
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
             }
         }
         if {[llength $xs]} {
@@ -282,9 +293,9 @@ foreach {name source} $clocks {
     puts "clock leaf of $name: [[lindex $best 0] getName], [format %.1f [ord::dbu_to_microns [lindex $best 1]]] um from its registers"
 }
 
-# scan: each new register follows the nearest register of its clock in an existing chain, unless
-# that one is the first stage of a synchronizer, whose chain successor must stay its second stage
-# the next scan input after a register, through any buffers and inverters on the way
+# Scan: a new register goes into a chain just ahead of the nearest register of its clock whose
+# inputs the ECO changes anyway, so that no other base cell changes. Where its clock has none, it
+# goes at the end of the chain whose last register is nearest, ahead of the scan output buffer.
 proc scan_successor {inst} {
     set queue [list [[$inst findITerm QN] getNet]]
     while {[llength $queue]} {
@@ -319,56 +330,85 @@ proc chain_of {inst} {
     return ""
 }
 
+# scan input of a chain's output buffer, and the register that drives it
+proc chain_ends {} {
+    set ends {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^scan_out_buffer_(\d+)$} [$inst getName] -> index]} continue
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        for {set depth 0} {$depth < 8} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [string match SDFH* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        lappend ends [list $index $input $driver]
+    }
+    return $ends
+}
+
 set chain_growth {}
 set chain_tails {}
+set chain_heads {}
 foreach name $scans {
     set inst [inst_of $name]
     set root [clock_root [$inst findITerm CLK]]
-    set leaf [[$inst findITerm CLK] getNet]
     set here [center $inst]
 
-    # registers on the same clock leaf first, so that the shift path sees no skew
     set candidates {}
-    foreach other [$block getInsts] {
-        if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]} continue
-        if {[dict exists $is_added $other]} continue
-        set gap [distance $here [center $other]]
-        if {[[$other findITerm CLK] getNet] ne $leaf} {
-            incr gap 1000000000
-        }
-        lappend candidates [list $other $gap]
-    }
-    set chosen ""
-    foreach candidate [lsort -integer -index 1 $candidates] {
-        set other [lindex $candidate 0]
+    foreach other $changed_registers {
+        if {![string match SDFH* [[$other getMaster] getName]]} continue
         if {[clock_root [$other findITerm CLK]] ne $root} continue
-        set next [scan_successor $other]
-        if {$next eq ""} continue
-        set follower [$next getInst]
-        set d_net [expr {[$follower findITerm D] ne "NULL" ? [[$follower findITerm D] getNet] : "NULL"}]
-        if {$d_net ne "NULL" && $d_net eq [[$other findITerm QN] getNet]} continue
-        set chosen $other
-        break
+        lappend candidates [list [$other findITerm SI] [distance $here [center $other]]]
     }
-    if {$chosen eq ""} {
-        error "eco: no scan chain register near $name"
+    set at_end 0
+    if {![llength $candidates]} {
+        foreach end [chain_ends] {
+            lassign $end index input last
+            if {$last eq "" || [clock_root [$last findITerm CLK]] ne $root} continue
+            lappend candidates [list $input [distance $here [center $last]]]
+        }
+        set at_end 1
     }
-    set next [scan_successor $chosen]
-    set chosen_out [$next getNet]
+    if {![llength $candidates]} {
+        error "eco: no scan chain of clock $root for $name"
+    }
+    set next [lindex [lsort -integer -index 1 $candidates] 0 0]
+    if {$at_end} {
+        set enable_source [lindex [lsearch -inline -index 1 [chain_ends] $next] 2]
+    } else {
+        set enable_source [$next getInst]
+    }
+    set enable [[$enable_source findITerm SE] getNet]
+    set before [$next getNet]
+    if {$before eq "NULL"} {
+        error "eco: the scan input ahead of $name, [[$next getInst] getName]/[[$next getMTerm] getName], has no net"
+    }
     set own_out [[$inst findITerm QN] getNet]
+    if {$own_out eq "NULL"} {
+        set own_out [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        [$inst findITerm QN] connect $own_out
+    }
     detach $next
     attach $next $own_out
-    attach [$inst findITerm SI] $chosen_out
-    attach [$inst findITerm SE] [[$chosen findITerm SE] getNet]
-    foreach net [list $chosen_out $own_out [[$chosen findITerm SE] getNet]] {
+    attach [$inst findITerm SI] $before
+    attach [$inst findITerm SE] $enable
+    foreach net [list $before $own_out [[$inst findITerm SE] getNet]] {
         dict set touched $net 1
     }
     set chain [chain_of $inst]
     dict incr chain_growth $chain
-    if {[string match scan_out_buffer_* [[$next getInst] getName]]} {
+    if {$at_end} {
         dict set chain_tails $chain [$inst getName]
+    } else {
+        dict set chain_heads [[$next getInst] getName] [$inst getName]
     }
-    puts "scan: $name after [$chosen getName] in chain $chain"
+    puts "scan: $name ahead of [[$next getInst] getName] in chain $chain"
 }
 
 # chain record of the revision
@@ -381,6 +421,9 @@ foreach line [split [string trimright [read $base_chains] \n] \n] {
     }
     if {[dict exists $chain_tails $index]} {
         set last [dict get $chain_tails $index]
+    }
+    while {[dict exists $chain_heads $first]} {
+        set first [dict get $chain_heads $first]
     }
     puts $chains [join [list $index $clock $count $first $last] \t]
 }
