@@ -251,4 +251,5 @@ FORCE:
 # continuous integration and pictures
 include project.mk
 -include eco/eco.mk
+include flow/eco.mk
 include flow/handoff.mk
