@@ -62,6 +62,7 @@ TOP_LEVEL = $(filter wdec,$(LEVEL))
 # scan shift through every chain of the routed netlist, the top with the slices' routed netlists
 SCAN_DIR = $(VERIFY_DIR)/scan_shift
 SCAN_BREAK =
+SLICE_B ?= $(BUILD)/wdec_slice
 SCAN_CROSSED_wdec_slice = 0 1
 SCAN_CROSSED_wdec = 30 31
 
@@ -69,9 +70,9 @@ scan-shift:
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	@$(CELL_MODELS) $(SCAN_DIR)/cells.v
 	@python3 verify/netlist_copy.py $(SCAN_BREAK) $(B)/6_final.v $(SCAN_DIR)/netlist.v
-	@$(if $(TOP_LEVEL),python3 verify/netlist_copy.py $(BUILD)/wdec_slice/6_final.v $(SCAN_DIR)/slice.v)
+	@$(if $(TOP_LEVEL),python3 verify/netlist_copy.py $(SLICE_B)/6_final.v $(SCAN_DIR)/slice.v)
 	@python3 verify/scan_chains.py --chains $(B)/scan_chains.tsv \
-		$(if $(TOP_LEVEL),--slice-chains $(BUILD)/wdec_slice/scan_chains.tsv) $(SCAN_DIR)
+		$(if $(TOP_LEVEL),--slice-chains $(SLICE_B)/scan_chains.tsv) $(SCAN_DIR)
 	@$(call SIMULATE_NETLIST,scan_shift_tb,$(if $(TOP_LEVEL),SCAN_TOP),$(SCAN_DIR),$(SCAN_DIR)/cells.v $(SIM_MODELS) \
 		$(if $(TOP_LEVEL),$(SCAN_DIR)/slice.v) $(SCAN_DIR)/netlist.v verify/scan_shift_tb.sv) > $(SCAN_DIR)/shift.log 2>&1; \
 		status=$$?; grep "^chain .*FAIL\|^scan shift" $(SCAN_DIR)/shift.log; \
