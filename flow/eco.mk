@@ -37,14 +37,22 @@ $(B)/eco.edits: $(B)/eco.stamp
 		--lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(ECO_LIBERTY) --edits $@ --report $(B)/eco_patch.rpt
 
 # the edits on the base's final database, placed, stitched and routed
+# The changed nets are repaired on sign-off's parasitics. Setup keeps the 2 ps that the top's own
+# repair keeps for its rerouted wires; hold keeps 3 ps, because the new shift paths have no clock
+# skew of their own to absorb a lighter extraction of the repair's buffers.
+ECO_SETUP_MARGIN = 2
+ECO_HOLD_MARGIN = 3
+
 $(B)/6_1_eco.stamp: $(B)/eco.edits FORCE
-	@$(STAMP) $@ $(B)/eco.edits $(ECO_BASE)/6_final.odb $(ECO_BASE)/scan_chains.tsv flow/eco_apply.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(B)/eco.edits $(ECO_BASE)/6_final.odb $(ECO_BASE)/scan_chains.tsv flow/eco_apply.tcl $(STAGE_COMMON) \
+		$(RC_EXTRACTION) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(B)/6_1_eco.odb: $(B)/6_1_eco.stamp
 	ln -sf $(abspath $(ECO_BASE))/6_final.odb $(B)/6_0_base.odb
-	EDITS=$(B)/eco.edits BASE_CHAINS=$(ECO_BASE)/scan_chains.tsv $(PNR) -log $(B)/6_1_eco.log flow/eco_apply.tcl > /dev/null
-	@grep "^eco edits\|^nets to route\|^router markers\|^antenna violations\|^wiring faults" $(B)/6_1_eco.log
-	@grep -A2 "^eco timing" $(B)/6_1_eco.log
+	EDITS=$(B)/eco.edits BASE_CHAINS=$(ECO_BASE)/scan_chains.tsv ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(PNR) -log $(B)/6_1_eco.log flow/eco_apply.tcl > /dev/null
+	@grep "^eco edits\|^inputs joined\|^nets to route\|^router markers\|^antenna violations\|^wiring faults\|cells added by the repair" $(B)/6_1_eco.log
+	@grep -A2 "^round\|^eco timing" $(B)/6_1_eco.log
 
 # cells added, removed, moved or changed in master against the base layout
 eco-count:

@@ -164,41 +164,119 @@ foreach net [dict keys $touched] {
 # New cells go to the middle of their inputs' drivers and their outputs' loads. Other loads of an
 # input net are left out, so that a reset or enable net with a large fanout does not pull a cell to
 # the middle of the die.
-set placed {}
-for {set pass 0} {$pass < 4} {incr pass} {
-    foreach inst $added {
-        set xs {}
-        set ys {}
+proc place_added {} {
+    set placed {}
+    for {set pass 0} {$pass < 4} {incr pass} {
+        foreach inst $::added {
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
+                    if {[dict exists $::is_added $neighbour] && ![dict exists $placed $neighbour]} continue
+                    lassign [center $neighbour] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+                foreach bterm [$net getBTerms] {
+                    set box [$bterm getBBox]
+                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            }
+            if {[llength $xs]} {
+                $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+                $inst setPlacementStatus PLACED
+                dict set placed $inst 1
+            }
+        }
+    }
+    foreach inst $::added {
+        if {![dict exists $placed $inst]} {
+            error "eco: no place found for [$inst getName]"
+        }
+    }
+}
+
+# a net and its copies behind base buffers, which carry the same value
+proc buffered_copies {net} {
+    set copies [list $net]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[dict exists $::is_added $load] || ![string match BUF* [[$load getMaster] getName]]} continue
+            set out [[$load findITerm Y] getNet]
+            if {$out eq "NULL" || [lsearch -exact $copies $out] >= 0} continue
+            lappend copies $out
+            lappend queue $out
+        }
+    }
+    return $copies
+}
+
+proc nearest_pin {net here} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        if {[dict exists $::is_added [$iterm getInst]]} continue
+        set gap [distance $here [center [$iterm getInst]]]
+        if {$best eq "" || $gap < $best} {
+            set best $gap
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set gap [distance $here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        if {$best eq "" || $gap < $best} {
+            set best $gap
+        }
+    }
+    return $best
+}
+
+# The edits join a new input to the source net of the value it reads, ahead of its buffers. On a
+# large tree that loads the source (the main reset's synchronizer went from 184 to 367 ps of
+# slew), so each new input moves to the copy with a pin nearest the new cell.
+proc join_nearest_copies {} {
+    set moved 0
+    foreach inst $::added {
+        set here [center $inst]
         foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SI SE}} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} continue
-                if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
-                if {[dict exists $is_added $neighbour] && ![dict exists $placed $neighbour]} continue
-                lassign [center $neighbour] x y
-                lappend xs $x
-                lappend ys $y
+            set best $net
+            set best_gap [nearest_pin $net $here]
+            foreach copy [lrange [buffered_copies $net] 1 end] {
+                if {[$copy getSigType] eq "CLOCK"} continue
+                set gap [nearest_pin $copy $here]
+                if {$gap ne "" && ($best_gap eq "" || $gap < $best_gap)} {
+                    set best $copy
+                    set best_gap $gap
+                }
             }
-            foreach bterm [$net getBTerms] {
-                set box [$bterm getBBox]
-                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$best ne $net} {
+                detach $iterm
+                attach $iterm $best
+                dict set ::touched $net 1
+                dict set ::touched $best 1
+                incr moved
             }
         }
-        if {[llength $xs]} {
-            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            $inst setPlacementStatus PLACED
-            dict set placed $inst 1
-        }
     }
+    return $moved
 }
-foreach inst $added {
-    if {![dict exists $placed $inst]} {
-        error "eco: no place found for [$inst getName]"
-    }
-}
+
+place_added
+puts "inputs joined to a nearer buffered copy: [join_nearest_copies]"
+place_added
+puts "inputs joined to a nearer buffered copy, second pass: [join_nearest_copies]"
 
 # clock source of a register or gate: through gates, buffers and inverters back to a port
 proc clock_root {iterm} {
@@ -432,19 +510,22 @@ close $chains
 
 # Legalize the new cells alone: every other cell is locked for the step and gets its status back
 # after it.
-set status {}
-foreach inst [$block getInsts] {
-    if {[dict exists $is_added $inst]} continue
-    dict set status $inst [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+proc legalize_added {} {
+    set status {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::is_added $inst]} continue
+        dict set status $inst [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
+    detailed_placement
+    dict for {inst value} $status {
+        $inst setPlacementStatus $value
+    }
+    check_placement -verbose
 }
-detailed_placement
-dict for {inst value} $status {
-    $inst setPlacementStatus $value
-}
-check_placement -verbose
+legalize_added
 
 foreach inst $added {
     foreach iterm [$inst getITerms] {
@@ -472,7 +553,94 @@ puts "router markers: [mend_router_markers]"
 puts "antenna violations: [check_antennas -report_file $build/6_1_eco_antenna.rpt]"
 puts "wiring faults: [count_wiring_faults]"
 
-extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+# parasitics that sign-off reads, extracted from a DEF of the database as it stands
+proc read_signoff_parasitics {tag} {
+    set prefix $::build/6_1_eco_rc_$tag
+    write_def $prefix.def
+    exec env RC_DEF=$prefix.def RC_SPEF=$prefix.spef \
+        $::env(OPENROAD) -no_splash -threads 1 -exit flow/extract_rc.tcl > $prefix.log 2>@1
+    read_spef -corner ss $prefix.spef
+    read_spef -corner ff $prefix.spef
+    file delete $prefix.def
+}
+
+# Repair on the changed nets only. Every other cell and net is don't-touch for the repair, so it
+# can size the ECO's own cells and buffer its own nets and nothing else; its buffers take the eco_
+# prefix of the revision's other cells.
+proc repair_changed_nets {setup_margin hold_margin} {
+    set kept {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::is_added $inst] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend kept $inst
+        }
+    }
+    foreach net [$::block getNets] {
+        if {![dict exists $::touched $net] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend kept $net
+        }
+    }
+    set before {}
+    foreach inst [$::block getInsts] {
+        dict set before $inst 1
+    }
+
+    global_route -start_incremental
+    repair_eco_timing $setup_margin $hold_margin
+    foreach item $kept {
+        $item setDoNotTouch 0
+    }
+
+    set new 0
+    foreach inst [$::block getInsts] {
+        if {[dict exists $before $inst]} continue
+        set name eco_[$inst getName]
+        while {[$::block findInst $name] ne "NULL"} {
+            append name _1
+        }
+        $inst rename $name
+        lappend ::added $inst
+        dict set ::is_added $inst 1
+        incr new
+    }
+    foreach inst $::added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set ::touched $net 1
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+        }
+    }
+    legalize_added
+    global_route -end_incremental
+    detailed_route -output_drc $::build/6_1_eco_drc.rpt -verbose 1
+    return $new
+}
+
+# Setup is repaired to a margin that covers the difference between the repair's reading of its own
+# new wires and the next extraction; hold to a margin that keeps the new shift paths off zero.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set repaired 0
+for {set round 1} {$round <= 2} {incr round} {
+    read_signoff_parasitics $round
+    set repaired 0
+    timing_line "round $round, timing on sign-off's parasitics"
+    if {$round > 1 && [worst_slack -max -corner ss] >= 0 && [worst_slack -min -corner ff] >= 0} break
+    puts "round $round, cells added by the repair: [repair_changed_nets $setup_margin $hold_margin]"
+    set repaired 1
+}
+puts "router markers after the repair: [mend_router_markers]"
+puts "antenna violations after the repair: [check_antennas -report_file $build/6_1_eco_antenna.rpt]"
+puts "wiring faults after the repair: [count_wiring_faults]"
+if {$repaired} {
+    read_signoff_parasitics final
+}
 timing_line "eco timing"
 
 report_checks -path_delay min -corner ff -group_path_count 5 > $build/6_1_eco_hold_ff.rpt
