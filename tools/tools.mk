@@ -15,7 +15,9 @@ SYNTH = THREADS=$(THREADS) LIB_DIR=$(LIB_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(GATESYN) --run-record $(B)/1_synth.record.json tools/synth.tcl
 
 # place and route: one session a stage, each script ends by writing its database
-PNR = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) PNR_HOOKS=tools/pnr_hooks.tcl \
+# the ECO stage also reads ECO_HOOKS
+ECO_HOOKS = tools/eco_hooks.tcl
+PNR = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) PNR_HOOKS=tools/pnr_hooks.tcl ECO_HOOKS=$(ECO_HOOKS) \
 	$(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 
 # the testbench with its own harness, for runs outside sign-off
