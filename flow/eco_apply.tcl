@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 set stage_input 6_0_base
 source flow/open_stage.tcl
+source $::env(ECO_HOOKS)
 set build $::env(BUILD_DIR)
 set db [ord::get_db]
 set block [ord::get_db_block]
