@@ -16,7 +16,7 @@ ECO2_LEVEL = $(ECO_MAKE) LEVEL=wdec B=$(ECO2_DIR) FINAL_INPUT=6_1_eco ECO_BASE=$
 	SLICE_VIEWS=$(ECO1_DIR)/abstract MACRO_GDS=$(ECO1_DIR)/6_final.gds \
 	DESIGN_JSON=designs/wdec_eco2.json RTL_FILES="$(call ECO_FILES,designs/wdec_eco2.json)"
 
-.PHONY: eco1 eco2 eco-level eco-count eco-count-level eco-count-bad eco-equivalence
+.PHONY: eco1 eco2 eco-level eco-count eco-count-level eco-count-bad eco-equivalence eco-base-equivalence eco-base-equivalence-bad eco-base-level
 
 eco1: eco1-rtl
 	$(ECO1_LEVEL) eco-level
@@ -78,3 +78,35 @@ eco-equivalence:
 	$(ECO1_LEVEL) equivalence || failed=1; \
 	$(ECO2_LEVEL) BLACKBOXES=wdec_slice equivalence || failed=1; \
 	exit $$failed
+
+# Outside the change each revision equals its base. Both routed netlists get the changed
+# registers' D pins and the changed output bits cut to new inputs, the revision loses its new
+# registers, and the two are compared register by register with the layout step's job.
+ECO_CUT_OPTIONS =
+
+eco-base-equivalence:
+	@failed=0; \
+	$(ECO1_LEVEL) EQUIV_DIR=$(ECO1_DIR)/verify/eco_base eco-base-level || failed=1; \
+	$(ECO2_LEVEL) BLACKBOXES=wdec_slice EQUIV_DIR=$(ECO2_DIR)/verify/eco_base eco-base-level || failed=1; \
+	exit $$failed
+
+# the slice's compare with one changed register left whole, which it must refuse
+eco-base-equivalence-bad:
+	@if $(ECO1_LEVEL) EQUIV_DIR=$(ECO1_DIR)/verify/eco_base_bad ECO_CUT_OPTIONS="--uncut 1" eco-base-level \
+		> $(ECO1_DIR)/eco_base_bad.log 2>&1; then \
+		echo "eco-base-equivalence passed a changed register left whole"; exit 1; \
+	fi
+	@grep "against the base" $(ECO1_DIR)/eco_base_bad.log
+	@echo "eco-base-equivalence refused the slice with one changed register left whole, as it must"
+
+eco-base-level:
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/files $(EQUIV_DIR)/layout/in
+	@$(EQUIV_REFERENCE) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@python3 flow/eco.py cut $(ECO_CUT_OPTIONS) --edits $(B)/eco.edits --report $(B)/eco_patch.rpt $(ECO_BASE)/6_final.v $(EQUIV_DIR)/files/base_cut.v
+	@python3 flow/eco.py cut --drop-added $(ECO_CUT_OPTIONS) --edits $(B)/eco.edits --report $(B)/eco_patch.rpt $(B)/6_final.v $(EQUIV_DIR)/files/eco_cut.v
+	@python3 verify/netlist_copy.py --remove-port scan_out $(EQUIV_DIR)/files/base_cut.v $(EQUIV_DIR)/layout/in/synth.v > /dev/null
+	@python3 verify/netlist_copy.py --remove-port scan_out $(EQUIV_DIR)/files/eco_cut.v $(EQUIV_DIR)/layout/in/routed.v > /dev/null
+	@ln -f $(EQUIV_DIR)/files/ref.v.boxes $(EQUIV_DIR)/layout/in/
+	@$(call EQUIV_JOB,layout) > $(EQUIV_DIR)/layout/job.yaml
+	@start=$$(date +%s); $(call EQUIV_RUN,layout); status=$$?; tail -n 1 $(EQUIV_DIR)/layout/run.log; \
+		echo "$(LEVEL) outside the ECO against the base: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status

@@ -757,5 +757,92 @@ def main():
           f"{len(edits.added)} cells added, {len(edits.removed)} removed")
 
 
+def cut(argv):
+    """A copy of a routed netlist with the ECO's cones cut: each changed register's D pin and each
+    changed output bit reads a new input port, and the registers the ECO adds are left out. The
+    base and the ECO copies then compare register by register outside the change."""
+    parser = argparse.ArgumentParser(prog="eco.py cut")
+    parser.add_argument("--edits", required=True, help="the ECO's edit list")
+    parser.add_argument("--report", required=True, help="the ECO's patch report (changed output bits)")
+    parser.add_argument("--drop-added", action="store_true", help="leave out the ECO's new registers")
+    parser.add_argument("--uncut", type=int, default=0, help="leave the first N changed registers whole, a bad copy")
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    args = parser.parse_args(argv)
+
+    changed, added = [], []
+    with open(args.edits) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["changed"]:
+                changed.append(words[1])
+            elif words[:1] == ["add"] and not words[1].startswith("eco_"):
+                added.append(words[1])
+    outputs = []
+    with open(args.report) as handle:
+        for line in handle:
+            match = re.match(r"\s+port/(\S+)/\S+$", line) or re.match(r"\s+port/(\S+\])$", line)
+            if match:
+                outputs.append(match.group(1))
+
+    with open(args.netlist) as handle:
+        text = handle.read()
+    header = text.index(";") + 1
+    ports = []
+    wires = []
+
+    def escaped(name):
+        return re.escape("\\" + name) + r"\s"
+
+    for index, name in enumerate(changed):
+        if index < args.uncut:
+            continue
+        match = re.search(escaped(name) + r"[^;]*?\.D\(([^()]*)\)", text)
+        if not match:
+            raise SystemExit(f"eco cut: no D pin of {name}")
+        port = f"eco_cut_{index}"
+        ports.append(port)
+        text = text[:match.start(1)] + port + text[match.end(1):]
+    for index, bit in enumerate(outputs):
+        pattern = re.compile(r"\(" + re.escape(bit) + r"\)")
+        found = pattern.findall(text[header:])
+        if len(found) != 1:
+            raise SystemExit(f"eco cut: output {bit} has {len(found)} connections")
+        port = f"eco_cut_out_{index}"
+        ports.append(port)
+        text = text[:header] + pattern.sub(f"(eco_cut_out_wire_{index})", text[header:], count=1)
+        wires.append(f"eco_cut_out_wire_{index}")
+        text = text.replace("endmodule", f" assign {bit} = {port};\nendmodule", 1)
+
+    # a new register's outputs read new inputs, because the base's scan inputs after it still
+    # read them (held off by scan_en)
+    for index, name in enumerate(added):
+        port = f"eco_cut_new_{index}"
+        ports.append(port)
+        if not args.drop_added:
+            continue
+        match = re.search(r"\n\s*\S+\s+" + escaped(name) + r"[^;]*;", text)
+        if not match:
+            raise SystemExit(f"eco cut: no new register {name}")
+        outputs_read = re.findall(r"\.QN?\(([^()]*)\)", match.group(0))
+        if len(outputs_read) != 1:
+            raise SystemExit(f"eco cut: {name} has {len(outputs_read)} outputs")
+        text = text[:match.start()] + text[match.end():]
+        text = text.replace("endmodule", f" assign {outputs_read[0].strip()} = {port};\nendmodule", 1)
+
+    declarations = "".join(f" input {port};\n" for port in ports) + "".join(f" wire {wire};\n" for wire in wires)
+    module = text.index("(") + 1
+    text = text[:module] + "".join(f"{port},\n    " for port in ports) + text[module:]
+    header = text.index(";") + 1
+    text = text[:header] + "\n" + declarations + text[header:]
+    with open(args.output, "w") as handle:
+        handle.write(text)
+    print(f"eco cut: {len(changed) - min(args.uncut, len(changed))} registers and {len(outputs)} outputs cut, "
+          f"{len(added) if args.drop_added else 0} new registers left out")
+
+
 if __name__ == "__main__":
-    main()
+    if sys.argv[1:2] == ["cut"]:
+        cut(sys.argv[2:])
+    else:
+        main()
