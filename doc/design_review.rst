@@ -159,3 +159,64 @@ recorded under runs/.
        word carrying its drop has crossed. A main reset with a word in flight sets the sticky
        STATUS.CB_ABORT, and software then reloads the codebook.
      - ``sweep``, ``resets``
+
+Review of the signed-off layouts
+--------------------------------
+
+After both levels were first signed off, each remaining class of margin, cell and check was
+taken to its cause. These findings had no failing case at the ports; each names the run that
+settled it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The top's routed repair kept 20 ps of setup slack because the flow's extraction reads
+       the die-crossing wires up to 17 ps lighter than sign-off's. A margin stood in for the
+       cause.
+     - medium
+     - The top is repaired on sign-off's own extraction (OpenROAD, the kit's rules and via
+       resistances) in a stage after the routed repair, with a margin of 2 ps for rerouted
+       nets only.
+     - runs/top_rc_correlation.rst, whole sign-off
+   * - C2
+     - The slice holds 3,145 hold buffers and the top 7,119, and the slice's south inputs take
+       0 ps of minimum input delay.
+     - low
+     - The top's drivers give about -5 ps at FF less the skew between the levels, so 0 ps
+       stays. A trial at 10 ps saved 878 slice cells and cost the top its closure.
+     - runs/hold_budget.rst, flat timing at FF
+   * - C3
+     - Flat timing read the input ``eng_stall`` 14 ps tighter than sign-off.
+     - low
+     - The script picked another reference register for the port budgets, with both corners
+       loaded and the slices' registers counted. It now times one mode and corner a session
+       and resolves the references as sign-off does.
+     - runs/flat_timing_correlation.rst
+   * - C4
+     - Four mutant survivors had no run that could catch them.
+     - medium
+     - New testbench steps where the interface allows the stimulus; the rest stay listed
+       with the clause that excludes them.
+     - runs/mutants.rst
+   * - C5
+     - The deck read a sample of the windows of each die.
+     - medium
+     - Further draws of the slice's windows until each was read.
+     - runs/deck_windows.rst
+   * - C6
+     - The top's picture showed mostly the power mesh.
+     - low
+     - Pictures by unit, of the clock tree and of congestion, with the mesh hidden.
+     - ``make pictures``
+   * - C7
+     - The utilization figure was given as synthesized cells only.
+     - low
+     - The placed figure is given beside it, and the miss of the 56% target stays listed.
+     - doc/plan.rst, section Placed cells

@@ -493,6 +493,57 @@ The top's outline follows from the slices and the strips: six slices at a pitch 
 (channels of 10.0 um), a west column of 25 um, a south strip of 32 um and a north strip of 33
 um give 600.2 x 239.8 um, an aspect ratio of 2.50:1.
 
+Placed cells
+------------
+
+The routed levels hold more cells than synthesis gives them: clock trees, hold buffers,
+repeaters on long wires, buffers at the ports, and well taps, which sign-off does not count as
+placed cells. The counts below are from ``flow/cell_breakdown.py`` on the routed build of commit
+94a31e7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - slice
+     - top, slices excluded
+   * - flip-flops
+     - 4,285
+     - 7,402
+   * - clock gates
+     - 79
+     - 156
+   * - clock tree buffers
+     - 377
+     - 416
+   * - hold buffers
+     - 3,145
+     - 7,119
+   * - repeaters
+     - 675
+     - 22,703
+   * - port buffers
+     - 727
+     - 1,448
+   * - other logic
+     - 9,453
+     - 11,120
+   * - placed cells
+     - 18,741
+     - 50,364
+   * - taps, not counted
+     - 1,578
+     - 12,257
+
+Repeaters are 45% of the top's cells, because the crossbar's 1,536 wires, the load bus and the
+codebook word cross up to 550 um in one cycle. Where the hold buffers come from, and why the
+slice's inputs keep their minimum input delay of 0 ps, is recorded in runs/hold_budget.rst.
+
+The slice's standard-cell utilization is about 26% as synthesized cells over the core less the
+SRAMs, and 39% as sign-off measures the placed slice (cell area 3,101 um2 over a core area of
+7,949 um2, whole sign-off of the slice on the build of 94a31e7). Both stay below the 56% target
+for the geometric reason above, under the locked outline of 86.3 x 172.5 um.
+
 Performance
 ===========
 

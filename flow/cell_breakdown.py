@@ -57,10 +57,12 @@ def main():
                 blocks += 1
                 continue
             counts[kind_of(name, master)] += 1
-    total = sum(counts.values())
+    # shares of the cells that sign-off counts as placed, which leaves out the taps
+    placed = sum(counts[kind] for kind in KINDS if kind != "taps")
     for kind in KINDS:
-        print(f"{kind:14s} {counts[kind]:7d}  {100.0 * counts[kind] / total:5.1f}%")
-    print(f"{'placed cells':14s} {total:7d}")
+        share = f"{100.0 * counts[kind] / placed:5.1f}%" if kind != "taps" else ""
+        print(f"{kind:14s} {counts[kind]:7d}  {share}")
+    print(f"{'placed cells':14s} {placed:7d}")
     print(f"{'macros':14s} {blocks:7d}")
 
 
