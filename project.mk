@@ -4,10 +4,10 @@ CI_OUT = $(BUILD)/ci
 CI_JOBS ?= 8
 LEVELS = wdec_slice wdec
 
-.PHONY: ci ci-model ci-function ci-bench ci-mutants ci-flow ci-checks ci-verify ci-coverage pictures \
+.PHONY: ci ci-model ci-function ci-bench ci-mutants ci-flow ci-eco ci-checks ci-verify ci-coverage pictures \
 	scan-shift scan-shift-bad reset-x reset-x-bad equivalence
 
-ci: ci-model ci-function ci-bench ci-mutants ci-coverage ci-flow ci-checks ci-verify
+ci: ci-model ci-function ci-bench ci-mutants ci-coverage ci-flow ci-checks ci-verify ci-eco
 	@echo "ci: every step passed"
 
 # reference model
@@ -19,9 +19,9 @@ ci-function:
 	signoff run signoff/wdec_slice.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_wdec_slice
 	signoff run signoff/wdec.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_wdec
 
-# the crossing assertions over every run of the bench list, and the workload with the ECO 2
-# ready threshold
-ci-bench: crossing-checks eco2-threshold
+# the crossing assertions over every run of the bench list, each ECO revision's bench on its RTL,
+# and the runs that sign-off takes as extra benches
+ci-bench: crossing-checks bench-eco1 bench-eco2 bench-extra
 
 # mutants drawn over the RTL of each level
 ci-mutants:
@@ -32,6 +32,12 @@ ci-mutants:
 ci-flow:
 	$(MAKE) LEVEL=wdec_slice final abstract
 	$(MAKE) LEVEL=wdec final
+
+# both ECOs as scripted stages on the routed bases, their disturbance counts (with the count's
+# deliberate bad case), and their equivalence to the changed RTL and to the base outside the change
+ci-eco:
+	$(MAKE) eco1 eco2
+	$(MAKE) eco-count eco-count-bad eco-equivalence eco-base-equivalence eco-base-equivalence-bad
 
 # constraints and taps, floorplan and scan targets, and slack and router markers against the
 # pending list: setup after placement (hold is repaired after the clock tree), both when final

@@ -45,3 +45,10 @@ wdec,margin-1,sign-off timing,8.8,0,,4.4,,,
 wdec_slice,clean-1,sign-off,14.4,0,20.6,5.9,0,0,
 wdec,clean-1,routed repairs,13.6,0,12.3,5.1,0,0,
 wdec,clean-1,sign-off,8.8,0,12.9,4.4,0,0,
+wdec,rc-trial-1,sign-off parasitics round,1.0,0,,7.2,,0,
+wdec_slice,budget-10ps,final,13.8,0,17.3,6.9,0,0,
+wdec,budget-10ps,routed repairs,-95.3,-91362,10.9,3.1,,0,
+wdec,views-rc,global route,-176.5,-52658,10.4,4.7,,,
+wdec,clean-2,routed repairs,0.1,0,12.2,5.1,0,0,
+wdec,clean-2,sign-off parasitics rounds,1.4,0,12.8,3.4,0,0,
+wdec,clean-2,final,5.3,0,12.8,1.6,0,0,
