@@ -256,9 +256,11 @@ The hand-off carries two revisions. The ECO revision is the ECO 2 top on the ECO
 
 The ECO revision adds no port, and its pins, outline, supply and clock trees are those of the
 base. ECO 1 adds eight flops to each slice's scan chains, so chains 0 to 29 hold 48 more flops
-in all in the ECO revision, and the chain lists of its builds give their lengths. Software tells the two
-revisions apart by the register or bit that the interface document names for that purpose
-(section ECO revisions).
+in all in the ECO revision, and the chain lists of its builds give their lengths. No register
+holds a revision number. Software tells the revisions apart by decoding a known tile (the golden
+tiles of tests/cases/tiles.hex pass on the base only, those of tiles_eco1.hex on the ECO
+revision only), or by filling the link so that ``wb_ready`` shows the threshold: with one or two
+tile entries free the base holds it high and the ECO revision low.
 
 Hand-off views
 ==============
