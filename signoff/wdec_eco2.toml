@@ -27,6 +27,8 @@ name = "wdec_slice"
 lef = "$build/wdec_slice_eco1/abstract/wdec_slice.lef"
 lib = { slow = "$build/wdec_slice_eco1/abstract/wdec_slice_ss.lib", typical = "$build/wdec_slice_eco1/abstract/wdec_slice_tt.lib", fast = "$build/wdec_slice_eco1/abstract/wdec_slice_ff.lib" }
 gds = "$build/wdec_slice_eco1/6_final.gds"
+# the ECO 1 slice's own whole run
+report = "$build/signoff/wdec_slice_eco1/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
