@@ -66,18 +66,18 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload",
-      "+test=latency +hclk_phase_ns=1.1",
-      "+test=stalls +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3 +hclk_phase_ns=0.77",
-      "+test=codebook +seed=1",
-      "+test=codebook +seed=4 +hclk_phase_ns=1.45",
-      "+test=resets +seed=5",
-      "+test=sweep +seed=6 +hclk_phase_ns=1.9",
-      "+test=control +seed=7 +hclk_phase_ns=0.55",
-      "+test=ready +seed=1",
-      "+test=vectors +seed=1"
+      "+test=workload +revision=eco2",
+      "+test=latency +hclk_phase_ns=1.1 +revision=eco2",
+      "+test=stalls +seed=1 +revision=eco2",
+      "+test=random +seed=2 +revision=eco2",
+      "+test=random +seed=3 +hclk_phase_ns=0.77 +revision=eco2",
+      "+test=codebook +seed=1 +revision=eco2",
+      "+test=codebook +seed=4 +hclk_phase_ns=1.45 +revision=eco2",
+      "+test=resets +seed=5 +revision=eco2",
+      "+test=sweep +seed=6 +hclk_phase_ns=1.9 +revision=eco2",
+      "+test=control +seed=7 +hclk_phase_ns=0.55 +revision=eco2",
+      "+test=ready +seed=1 +revision=eco2",
+      "+test=vectors +seed=1 +revision=eco2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -55,17 +55,17 @@
     "seconds": 10,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=latency +hclk_phase_ns=1.1",
-      "+test=stalls +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3 +hclk_phase_ns=0.77",
-      "+test=codebook +seed=1",
-      "+test=codebook +seed=4 +hclk_phase_ns=1.45",
-      "+test=resets +seed=5",
-      "+test=resets +seed=6 +hclk_phase_ns=1.9",
-      "+test=ready +seed=1",
-      "+test=vectors +seed=1"
+      "+test=workload +revision=eco1",
+      "+test=latency +hclk_phase_ns=1.1 +revision=eco1",
+      "+test=stalls +seed=1 +revision=eco1",
+      "+test=random +seed=2 +revision=eco1",
+      "+test=random +seed=3 +hclk_phase_ns=0.77 +revision=eco1",
+      "+test=codebook +seed=1 +revision=eco1",
+      "+test=codebook +seed=4 +hclk_phase_ns=1.45 +revision=eco1",
+      "+test=resets +seed=5 +revision=eco1",
+      "+test=resets +seed=6 +hclk_phase_ns=1.9 +revision=eco1",
+      "+test=ready +seed=1 +revision=eco1",
+      "+test=vectors +seed=1 +revision=eco1"
     ],
     "timescale": "1ns/1ps"
   },

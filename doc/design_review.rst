@@ -89,7 +89,8 @@ recorded under runs/.
      - medium
      - The base counts beats at the pins, allocates an entry only on beat 0 and drops a beat 1
        whose beat 0 was lost. ECO 2 only changes which beats count.
-     - ECO 2 testbench run (later); unreachable in the base
+     - ``ready`` with ``+revision=eco2`` (overruns on beat 0 and beat 1); unreachable in the
+       base
    * - R10
      - Alternating VDD and VSS bumps on one 50 um grid give each rail a bump per 5,000 um2,
        which reads 2.6 to 5.4% of drop at the top alone.
@@ -159,6 +160,59 @@ recorded under runs/.
        word carrying its drop has crossed. A main reset with a word in flight sets the sticky
        STATUS.CB_ABORT, and software then reloads the codebook.
      - ``sweep``, ``resets``
+
+Review of the ECO plan
+----------------------
+
+The ECO plan was reviewed once more against the RTL as built. Runs named with
+``+revision=eco1`` or ``eco2`` are testbench runs of that revision on its patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - ECO 2's overrun flag can never be set: a beat transfers only with ``wb_valid`` and
+       ``wb_ready`` high, and ready promises three free entries. A sender that sees ready two
+       cycles late sends beats that are not taken, and a later beat 1 is stored as an
+       earlier tile's, so every later tile of the matrix moves a port, unflagged.
+     - high
+     - Under ECO 2 every beat offered out of reset is taken, ``wb_ready`` is a warning with a
+       latency of five cycles derived from the two entries of headroom, and a beat 0 that
+       finds no entry is lost, sets STATUS.OVERRUN and drops its beat 1.
+     - ``ready`` and ``workload`` with ``+revision=eco2`` (latency 5 loses nothing at 2.000
+       weights per lane and cycle; latencies 6 and 9 lose one and two tiles, later tiles in
+       port order)
+   * - E2
+     - A fabric reset alone clears the main side's pending status bits while the link keeps
+       running, so an overrun then is never reported.
+     - medium
+     - The overrun's pending bit is cleared by the main reset only and goes out with the
+       first status word after the fabric reset.
+     - ``ready`` with ``+revision=eco2`` (overruns during ``hresetn`` alone, OVERRUN reads 1
+       afterwards; each reset alone with the flag set)
+   * - E3
+     - The equivalence proof matches registers by name, and a wider status word would move
+       IDLE to another bit and rename the crossing module.
+     - medium
+     - Existing status bits keep their positions, the new bit takes the next one, no module
+       is renamed, and the ECO cells take the RTL's register names.
+     - ``make eco-equivalence``, ``make eco-base-equivalence``, sign-off's frozen check of
+       both ECO revisions
+   * - E4
+     - ``s[15]`` must pass four registers to meet the select stage. With three, the sign comes
+       from a later step.
+     - medium
+     - The hash's sign chain, unused under ECO 1, carries ``s[15]`` from one new flop a lane
+       at the first hash stage, on the lane's stage clock gate, with an inversion on both
+       weights.
+     - ``vectors`` with ``+revision=eco1`` (golden tiles through stalls of 1 to 24 cycles),
+       hold at FF in sign-off of the ECO 1 slice
 
 Review of the signed-off layouts
 --------------------------------

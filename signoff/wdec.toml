@@ -78,3 +78,11 @@ reason = "codebook word and address held behind the request toggle, loaded only 
 module = "top_ahb_slave"
 text = ["default: hrdata = '0;"]
 reason = "phase_reg_q and phase_bad_q load from the same address in the same cycle, and every register number above CB_DATA1 sets phase_bad_q, so a read that passes the guard never meets the default item"
+
+# scan_en high with every clock gate forced open; not a run of the design's bench, because on a
+# netlist scan_en shifts the chains
+[[extra_bench]]
+top = "wdec_tb"
+files = ["rtl/model/fakeram_256x64.sv", "rtl/model/ICGx1_ASAP7_75t_L.sv", "tb/wdec_ref_pkg.sv", "tb/wdec_tb.sv"]
+plusargs = ["+test=scan_gates +seed=1"]
+timescale = "1ns/1ps"

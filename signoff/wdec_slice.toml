@@ -64,3 +64,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# the slice at its own pins, with stimulus that the dispatcher never gives
+[[extra_bench]]
+top = "wdec_slice_tb"
+files = ["rtl/model/fakeram_256x64.sv", "rtl/model/ICGx1_ASAP7_75t_L.sv", "tb/wdec_ref_pkg.sv", "tb/wdec_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
