@@ -7,6 +7,9 @@ ECO1_DIR = $(BUILD)/wdec_slice_eco1
 ECO2_DIR = $(BUILD)/wdec_eco2
 ECO_LIMIT = 150
 
+# what the hand-off carries as the ECO scripts, besides eco/
+ECO_SCRIPTS = flow/eco.mk flow/eco.py flow/eco_apply.tcl flow/eco_count.py $(ECO_HOOKS)
+
 # the design files of a revision name build/; they follow BUILD here
 ECO_FILES = $(shell python3 flow/design_files.py $(1) | sed -E 's|(^\| )build/|\1$(BUILD)/|g')
 ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
