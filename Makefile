@@ -33,7 +33,7 @@ export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
 
 .PHONY: synth floorplan place cts grt route eco final gds early check-floorplan check-floorplan-bad abstract \
-	signoff signoff-all power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
+	signoff signoff-all signoff-eco power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_1_floorplan.odb
@@ -170,7 +170,29 @@ signoff-all:
 			case " $(OWN_CHECKS_wdec_slice) " in *" $$check "*) ;; *) [ $$level = wdec ] || continue ;; esac; \
 			$(MAKE) LEVEL=$$level $$check || failed=1; \
 		done; \
-	done; exit $$failed
+	done; \
+	$(MAKE) signoff-eco RECORD=1 || failed=1; \
+	exit $$failed
+
+# the ECO revision on the base's routed layouts: the ECO 1 slice, then the ECO 2 top on its views,
+# each with its whole sign-off and the own checks that apply to an ECO; the power sources are the
+# base's, since the ECOs change no supply
+OWN_CHECKS_ECO = scan-shift clock-report slvt-share
+ECO_SIGNOFF = signoff run -j $(THREADS) -D build=$(BUILD) $(if $(RECORD),--record)
+
+signoff-eco:
+	@$(MAKE) eco2 || exit 1; \
+	failed=0; \
+	$(ECO_SIGNOFF) signoff/wdec_slice_eco1.toml || failed=1; \
+	for check in $(OWN_CHECKS_ECO); do \
+		$(ECO1_LEVEL) $$check || failed=1; \
+	done; \
+	$(ECO_SIGNOFF) signoff/wdec_eco2.toml || failed=1; \
+	for check in $(OWN_CHECKS_ECO); do \
+		$(ECO2_LEVEL) SLICE_B=$(ECO1_DIR) $$check || failed=1; \
+	done; \
+	$(MAKE) eco-count eco-count-bad eco-equivalence eco-base-equivalence || failed=1; \
+	exit $$failed
 
 # constraints and taps of the placed design against the level's limits
 early: $(B)/3_3_place.odb
