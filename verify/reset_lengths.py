@@ -19,7 +19,7 @@ def main():
     clocks = json.loads(pathlib.Path(sys.argv[2]).read_text())["clocks"]
     hclk_ns = next(clock["period_ns"] for clock in clocks if clock["port"] == "hclk")
 
-    section = re.search(r"^Resets\n=+\n(.*?)(?=^\S.*\n[=-]+\n|\Z)", text, re.S | re.M)
+    section = re.search(r"^Resets\n=+\n(.*?)(?=^\S[^\n]*\n[=-]+\n|\Z)", text, re.S | re.M)
     if not section:
         raise SystemExit("reset lengths: no section Resets")
     plusargs = []
