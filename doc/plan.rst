@@ -541,7 +541,7 @@ slice's inputs keep their minimum input delay of 0 ps, is recorded in runs/hold_
 
 The slice's standard-cell utilization is about 26% as synthesized cells over the core less the
 SRAMs, and 39% as sign-off measures the placed slice (cell area 3,101 um2 over a core area of
-7,949 um2, whole sign-off of the slice on the build of 94a31e7). Both stay below the 56% target
+7,949 um2, whole sign-off of the slice on a clean build of bf035a0). Both stay below the 56% target
 for the geometric reason above, under the locked outline of 86.3 x 172.5 um.
 
 Performance

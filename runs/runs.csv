@@ -52,3 +52,8 @@ wdec,views-rc,global route,-176.5,-52658,10.4,4.7,,,
 wdec,clean-2,routed repairs,0.1,0,12.2,5.1,0,0,
 wdec,clean-2,sign-off parasitics rounds,1.4,0,12.8,3.4,0,0,
 wdec,clean-2,final,5.3,0,12.8,1.6,0,0,
+wdec_slice,clean-2,sign-off,14.4,0,20.6,5.9,0,0,
+wdec,clean-2,sign-off,5.3,0,12.9,4.2,0,0,
+wdec_slice_eco1,clean-2,ECO stage,13.2,0,20.6,5.3,,0,
+wdec_slice_eco1,clean-2,sign-off,13.2,0,,5.9,0,0,
+wdec_eco2,clean-2,ECO stage,5.8,0,12.8,1.6,,0,

@@ -2,19 +2,19 @@ name,figure,value
 wdec,bench_first_row_latency_cycles,14
 wdec,bench_weights_per_cycle,96
 wdec,bench_weights_per_lane_cycle,2
-wdec,cell_area_um2,7428.55
+wdec,cell_area_um2,7672.68
 wdec,core_area_um2,142084
 wdec,die_area_um2,143893
 wdec,excepted_endpoints,372
 wdec,exceptions,14
-wdec,hold_slack_ns,0.004381
+wdec,hold_slack_ns,0.00424
 wdec,max_delays_ns,0.68
 wdec,period_ns,0.68
-wdec,power_mw,360.836
-wdec,setup_slack_ns,0.008752
+wdec,power_mw,361.377
+wdec,setup_slack_ns,0.005306
 wdec,synth_cells,18324
 wdec,timed_endpoints,38786
-wdec,wire_length_um,841775
+wdec,wire_length_um,847691
 wdec_slice,bench_first_row_latency_cycles,14
 wdec_slice,bench_weights_per_cycle,96
 wdec_slice,bench_weights_per_lane_cycle,2
@@ -30,3 +30,18 @@ wdec_slice,setup_slack_ns,0.014368
 wdec_slice,synth_cells,13648
 wdec_slice,timed_endpoints,19000
 wdec_slice,wire_length_um,135772
+wdec_slice_eco1,bench_first_row_latency_cycles,14
+wdec_slice_eco1,bench_weights_per_cycle,96
+wdec_slice_eco1,bench_weights_per_lane_cycle,2
+wdec_slice_eco1,cell_area_um2,3106.72
+wdec_slice_eco1,core_area_um2,7948.78
+wdec_slice_eco1,die_area_um2,14888
+wdec_slice_eco1,excepted_endpoints,0
+wdec_slice_eco1,exceptions,2
+wdec_slice_eco1,hold_slack_ns,0.00585
+wdec_slice_eco1,period_ns,0.68
+wdec_slice_eco1,power_mw,56.1994
+wdec_slice_eco1,setup_slack_ns,0.013219
+wdec_slice_eco1,synth_cells,13611
+wdec_slice_eco1,timed_endpoints,19032
+wdec_slice_eco1,wire_length_um,136136

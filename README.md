@@ -9,77 +9,94 @@ order. An AHB-Lite slave on a 500 MHz fabric clock holds the configuration and l
 codebook into all 48 SRAMs at once.
 
 The design has two sign-off levels: the top `wdec` and the partition `wdec_slice`, placed six
-times, with eight lanes and eight `fakeram_256x64` a slice.
+times, with eight lanes and eight `fakeram_256x64` a slice. It comes in two revisions: the base,
+and the ECO revision, in which ECO 1 changes the slice's sign rule and ECO 2 the top's link
+ready threshold and adds a sticky overrun flag. Both ECOs are scripts on the base's routed
+layouts.
 
-![top layout](doc/images/wdec.png)
+![top placement by unit](doc/images/wdec.png)
 
-The routed top (600.2 x 239.8 um): six slices in a row, the crossbar strip along the north
-edge, ingress and dispatch along the south edge and the AHB slave in the west column. The
-routed slice alone is in doc/images/wdec_slice.png. Both pictures are made by `make pictures`.
+The routed top (600.2 x 239.8 um) by unit: six slices in a row, the crossbar along the north
+edge (green), ingress and tile buffer (blue) and dispatch and load bus (orange) along the south
+edge, and the AHB slave and crossings in the west column (red). doc/images/ also holds the
+slice by lane, both clock trees and both global-route congestion maps (`make pictures`).
 
 ## Targets and results
 
 Figures name the run that made them; runs/ has the records, runs/runs.csv the table of runs and
-runs/signoff.csv the recorded sign-off figures. Both levels are signed off: `make signoff-all`
-on a clean checkout of commit b61b9bd built each level from its sources to GDS and ran the whole
-sign-off and the project's own scripts, in one run of 86 minutes, with SIGNOFF PASS at both
-levels (runs/whole_signoff.rst). A second whole sign-off of each level on the same build, at
-commit 0d20152 and without recording, passed again, with the record check comparing its
-figures to runs/signoff.csv (SIGNOFF PASS, 28 and 30 checks passed). The only open item is the slice's utilization (below, and in
-signoff/pending).
+runs/signoff.csv the recorded sign-off figures. The base revision is signed off at both levels:
+`make signoff-all` on a clean clone of commit bf035a0 ran the whole sign-off of each level with
+SIGNOFF PASS (runs/whole_signoff_2.rst). Of the ECO revision, the ECO 1 slice is signed off
+(SIGNOFF PASS on its build from the same clone); the ECO 2 top is built, counted and proved
+equal, but its whole sign-off has not been run (open, below).
 
-| target | limit | slice | top | run |
-|---|---|---|---|---|
-| throughput | 2 weights per lane and cycle | | 2.000 (96 weights per cycle) | sign-off bench check |
-| throughput with the ECO 2 ready threshold | same | | 2.000 | `make eco2-threshold` |
-| first-row latency | at most 16 cycles | | 14 | sign-off bench check |
-| setup at SS, func | no negative slack | +14.4 ps, TNS 0 | +8.8 ps, TNS 0 | whole sign-off of each level |
-| setup at SS, shift | no negative slack | +4.617 ns | +277.5 ps | same |
-| hold at FF, both modes | no negative slack | +5.9 ps | +4.4 ps | same |
-| flat timing, setup at SS and hold at FF, both modes | no negative slack | | +1.2 ps and +4.2 ps (func) | own script `make flat-timing` |
-| static IR drop | 0.5% slice, 2.5% top | 0.20% | 2.21% on VDD, 2.07% on VSS | whole sign-off |
-| power at TT, workload | | 56.2 mW (49.9 in SRAMs) | 360.8 mW with the six slices (23.7 mW own logic) | whole sign-off |
-| DRC (router; deck, beyond a stock block's classes) | none | 0; 0 | 0; 0 | whole sign-off (the deck on a sample of windows) |
-| global-route overflow | none | 0 | 0 | flow |
-| SLVT share | at most 32% | 26.4% | 26.3% | own script `make slvt-share` |
-| port-register skew | 30 ps of the mean | 8.5 ps | 15.2 ps at SS | own script `make clock-report` |
-| clock insertion at SS | | 228.6 ps mean, 14.4 ps skew | 430.7 ps mean, 24.2 ps skew | same |
-| scan shift, every chain | passes | 5 chains | 39 chains | own script `make scan-shift` |
-| four-state reset | no control output unknown | passes | passes (RTL, synthesized, routed; three orders) | own script `make reset-x` |
-| equivalence, routed netlist to RTL | proved | proved | proved (in two steps) | `make equivalence` |
-| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% (one exclusion) | sign-off coverage check, and `make ci` |
-| standard-cell utilization | 56% | about 26% (open) | | floorplan; the SRAM columns set the outline |
-| cells | estimate 40,000 and 30,000 | 13,648 synthesized; 18,741 placed | 18,324 own synthesized; 49,370 placed | doc/plan.rst, section Size |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | whole runs as above |
+| target | limit | slice | top | ECO 1 slice | ECO 2 top | run |
+|---|---|---|---|---|---|---|
+| throughput | 2 weights per lane and cycle | | 2.000 | | 2.000 | sign-off bench check; `make bench-eco2` |
+| first-row latency | at most 16 cycles | | 14 | | | sign-off bench check |
+| setup at SS, func | no negative slack | +14.4 ps | +5.3 ps | +13.2 ps | +5.8 ps (flow, sign-off's parasitics) | whole sign-off; ECO stage |
+| setup at SS, shift | no negative slack | +4.617 ns | +274.1 ps | +4.615 ns | | whole sign-off |
+| hold at FF, both modes | no negative slack | +5.9 ps | +4.2 ps | +5.9 ps | +1.6 ps (flow) | same |
+| flat timing, func: setup at SS, hold at FF | no negative slack | | +5.4 ps, +4.2 ps | | | own script `make flat-timing` |
+| static IR drop | 0.5% slice, 2.5% top | 0.20% | 2.21% VDD, 2.07% VSS | 0.20% | | whole sign-off |
+| power at TT, workload | | 56.2 mW | 361.4 mW with six slices (24.3 mW own) | 56.2 mW | | whole sign-off |
+| DRC: router; deck beyond stock classes | none | 0; 0 | 0; 0 | 0; 0 | | whole sign-off (deck on sampled windows) |
+| SLVT share | at most 32% | 26.4% | 27.7% | 26.3% | 27.6% | own script `make slvt-share` |
+| port-register skew at SS | 30 ps of the mean | 8.5 ps | 19.4 ps | | | own script `make clock-report` |
+| scan shift, every chain | passes | 5 chains | 39 chains | 5 chains | 39 chains | own script `make scan-shift` |
+| four-state reset | no control output unknown | passes | passes | | | own script `make reset-x` (after the fix in 4ee2388) |
+| equivalence | proved | proved | proved | to ECO RTL and to the base outside the change | same | `make equivalence`, `eco-equivalence`, `eco-base-equivalence` |
+| ECO cells added or moved | at most 150 a level | | | 34 added, 0 moved | 54 added, 0 moved, 26 removed | `make eco-count` |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | | sign-off coverage |
+| mutants, general and control | 85%, 70% | 100%, 90% | 93%, 95% | 100%, 95% | | sign-off mutants |
+| standard-cell utilization | 56% | 26% synthesized, 39% placed (open) | | | | floorplan; doc/plan.rst, section Placed cells |
+| cells | planned 14,000 and 18,000 | 13,648 synthesized, 18,741 placed | 18,324 own synthesized, 50,364 placed | 13,611, 18,775 | | doc/plan.rst, section Size |
+| die area | 14,950 and 146,000 um2 | 14,888 um2 | 143,893 um2 | same | same | sign-off goals |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | not run (electrical fails) | whole runs as above |
 
-Every figure in the table comes from that run on commit b61b9bd. The commits after it change
-only documents and run records. Die sizes: slice 86.3 x 172.5 um, top 600.2 x 239.8 um.
-
-The top's routed repair keeps 20 ps of setup slack, because the flow's extraction reads the
-wires that cross the die up to 18 ps lighter than the sign-off's extraction of the same layout
-(runs/top_setup_margin.rst). Without that margin the top missed setup at SS by 12.2 ps.
+The top is repaired on the parasitics that sign-off reads (OpenROAD's extraction with the kit's
+rules and via resistances) in a stage after its routed repair, in place of the 20 ps margin
+that it kept over the flow's own extraction (runs/top_rc_correlation.rst). Flat timing now
+resolves its port references as sign-off does and agrees with it within 8 ps for setup and 1 ps
+for hold on the worst endpoints (runs/flat_timing_correlation.rst). The slice's inputs keep a
+minimum input delay of 0 ps, which is what the top's drivers give at FF (runs/hold_budget.rst).
 
 What the runs leave unchecked or open:
 
-- The slice's standard-cell utilization is about 26% against the 56% target: at this cell count
-  the two columns of four SRAMs set the 1:2 outline (signoff/pending).
-- The deck ran on a sample of windows (36 of 162 at the slice, 288 of 1,440 at the top).
-- The SRAM has typical timing views only, so paths through it are estimates.
-- Sign-off's bench check does not allow binds into the design, so the crossing assertions run
-  only under `make crossing-checks` (in `make ci`); one of sign-off's mutant survivors at the
-  top is caught there (runs/mutants.rst).
+- The ECO 2 top has no whole sign-off run yet, and no run of either revision with `--release`.
+  A run of its logic, function and timing checks on the clean build passed frozen, equiv, rtl,
+  bench, crossings, slack (42 of 42) and the rest, but failed electrical: the scan enable of two
+  new flops (`u_cdc_status.hold_q[2]`, `u_status.overrun_sent_q`) has 0.361 ns of slew at SS
+  against 0.32, because the ECO stage joins their SE pins to a scan-enable branch without
+  buffering it again (signoff/pending). `make signoff-all` now runs both ECO levels after the
+  base.
+- The slice's standard-cell utilization is 26% (39% as placed) against 56%: the two columns of
+  four SRAMs set the 1:2 outline (signoff/pending).
+- The deck reads a sample of windows. At the slice, eight further draws read 95 of its 162
+  windows with no marker beyond the stock classes, and 67 (53 over the SRAMs) stay unread; the
+  top's 1,440 windows were read only in the sign-off's own draw (runs/deck_windows.rst).
+- The top's closure is sensitive to small changes at its inputs: views of the slice that
+  differed by under 2 ps sent its repair from -9 to -176 ps at global route, and a 10 ps input
+  budget for the slice cost it 95 ps. The slice's views therefore stay on the flow's own
+  extraction.
+- The base runs above used the sign-off configurations before the extra testbenches were added
+  for coverage and mutants; with them the counts are 29 of 30 and 19 of 20 at the top and 30 of
+  30 and 19 of 20 at the slice (runs/mutants.rst). Two survivors remain listed there, and one
+  more is caught only by `make crossing-checks`.
+- The SRAM has typical timing views only, so paths through it and its power are estimates.
 
-## RTL freeze
+## RTL freeze and ECOs
 
-The RTL is frozen at commit 6adb5e0: the RTL files have not changed since, and the whole
-sign-off of both levels on b61b9bd called for no RTL change. The top's last setup misses were
-closed in the flow. A later RTL change needs a reason from a report, a review or a failing test,
-named in its commit message.
+The RTL is frozen at commit 6adb5e0 and has not changed since. The ECOs are patches of it
+(eco/eco1.patch, eco/eco2.patch) that make applies to a copy under the build folder, and
+scripted stages on the base's routed databases (`make eco1`, `make eco2`; flow/eco.mk). The
+specification of both is in doc/plan.rst (section ECO revisions) and doc/interface.rst.
 
 ## Documents
 
-- doc/plan.rst: the specification, floorplan, clocking and sizes
+- doc/plan.rst: the specification, floorplan, clocking, sizes and the ECO revisions
 - doc/interface.rst: ports, registers and the outcome where requests meet
+- doc/integration.rst: the block as the chip sees it, both revisions, and the hand-off views
 - doc/design_review.rst: the review findings and the runs that cover them
 - runs/: the run table (runs.csv), the sign-off figures (signoff.csv) and run records
 - tools/README.rst: the tools behind each step and their versions
@@ -91,26 +108,32 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's unit tests, the sign-off's design and testbench checks at both levels, the
-crossing assertions over every testbench run and the workload with the ECO 2 ready threshold,
-the mutants and line and branch coverage at both levels, the flow through detailed routing and the routed repairs at both
-levels (the slice's routed views for the top), the sign-off's early checks on each placed
-design, the floorplan and scan check with its deliberate bad case, the slack and router-marker
-check against signoff/pending, and the equivalence of each level's routed netlist to its RTL.
+crossing assertions over every testbench run, each ECO revision's testbench on its RTL and the
+extra testbenches, the mutants and line and branch coverage at both levels, the flow through
+detailed routing and the routed repairs at both levels (the slice's views for the top), the
+sign-off's early checks on each placed design, the floorplan and scan check with its deliberate
+bad case, the slack and router-marker check against signoff/pending, the equivalence of each
+level's routed netlist to its RTL, and both ECOs on the routed bases with their cell counts and
+equivalence proofs.
 
 `make signoff-all` rebuilds both levels from the sources, the slice first, and runs the whole
 sign-off of each (recording its figures in runs/signoff.csv) and the project's own scripts;
 `make signoff LEVEL=wdec_slice`, then `make signoff LEVEL=wdec`, does one level's build and
-sign-off. The project's own scripts run on a built level: `clock-report`,
-`slvt-share`, `flat-timing`, `scan-shift`, `reset-x` and `equivalence`, each with a `-bad`
-twin (`scan-shift-bad`, `reset-x-bad`, `clock-report-bad`, `slvt-share-bad`,
-`flat-timing-bad`, `check-floorplan-bad`) that must see its check fail on a broken input.
+sign-off. The ECO revisions are signed off with `signoff run signoff/wdec_slice_eco1.toml` and
+`signoff run signoff/wdec_eco2.toml` after `make eco2`. The project's own scripts run on a built
+level: `clock-report`, `slvt-share`, `flat-timing`, `scan-shift`, `reset-x` and `equivalence`,
+each with a `-bad` twin that must see its check fail on a broken input, and for the ECOs
+`eco-count`, `eco-equivalence` and `eco-base-equivalence` (with `eco-count-bad` and
+`eco-base-equivalence-bad`). `make handoff` writes the hand-off views of both revisions with a
+checksum manifest.
 
 Other targets, each for `LEVEL=wdec_slice` (first) or `LEVEL=wdec`: `synth`, `floorplan`,
-`place`, `cts`, `grt`, `route`, `final`, `gds`, `abstract`, `early`, `check-floorplan`,
-`clock-report`, `slvt-share`, `flat-timing`, `ci-coverage`, and `make pictures` for the layout pictures.
+`place`, `cts`, `grt`, `route`, `final`, `gds`, `abstract`, `early`, `check-floorplan`, and
+`make pictures` for the layout pictures.
 
 ## Tools needed
 
 The installed sign-off command `signoff`, which judges every level; the synthesis,
 place-and-route, simulation and equivalence tools named in tools/README.rst; Verilator;
-OpenROAD for the pictures; KLayout's Python module for the GDS merge; Python 3 with pytest.
+OpenROAD for the sign-off-equivalent extraction and the pictures' congestion maps; KLayout's
+Python module for the GDS merge and the pictures; Python 3 with pytest.
