@@ -54,6 +54,11 @@ equal, but its whole sign-off has not been run (open, below).
 | die area | 14,950 and 146,000 um2 | 14,888 um2 | 143,893 um2 | same | same | sign-off goals |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | not run (electrical fails) | whole runs as above |
 
+An empty cell in an ECO column is a check not run at that revision: flat timing and the
+four-state reset check of both ECO levels, and the IR drop, power, deck, coverage and mutants of
+the ECO 2 top, which has no whole sign-off yet. The ECO 2 top's figures are the flow's own final
+timing on sign-off's parasitics and the own scripts on the same clone's build.
+
 The top is repaired on the parasitics that sign-off reads (OpenROAD's extraction with the kit's
 rules and via resistances) in a stage after its routed repair, in place of the 20 ps margin
 that it kept over the flow's own extraction (runs/top_rc_correlation.rst). Flat timing now
