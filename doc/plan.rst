@@ -561,7 +561,10 @@ eco/eco2.patch), which ``make eco1-rtl`` and ``make eco2-rtl`` apply to a copy u
 folder, and a script on the frozen database. A patch that needs fuzz or an offset to apply is
 refused. Each ECO adds or moves at most 150 cells a level, keeps the netlists, placement and
 clock trees, joins its new flops to existing clock leaves and scan chains, and is proved equal
-to the patched RTL.
+to the patched RTL. A new flop's scan enable joins the branch of the enable tree whose nearest
+pin lies closest to it, not the branch of its neighbour in the chain, which can lie far away:
+the first ECO 2 layout joined two flops to a branch 180 um away and broke the scan enable's
+slew limit (0.361 ns against 0.32 at SS).
 
 Revisions
 ---------

@@ -431,6 +431,65 @@ proc chain_ends {} {
     return $ends
 }
 
+# Scan enable: the chain's neighbour may sit on a far branch of the enable tree, and a long wire
+# to it breaks the slew limit there. A new register joins the branch, of those that carry the same
+# enable from the same port through buffers only, whose nearest pin lies closest to it.
+proc enable_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set enable_roots {}
+foreach other [$block getInsts] {
+    if {[dict exists $is_added $other] || ![string match SDFH* [[$other getMaster] getName]]} continue
+    set net [[$other findITerm SE] getNet]
+    if {$net eq "NULL" || [dict exists $enable_roots $net]} continue
+    dict set enable_roots $net [enable_root $net]
+}
+
+proc nearest_enable {inst default} {
+    set root [enable_root $default]
+    if {$root eq ""} {
+        error "eco: the scan enable [$default getName] does not come from a port through buffers"
+    }
+    set here [center $inst]
+    set best $default
+    set best_distance ""
+    dict for {net net_root} $::enable_roots {
+        if {$net_root ne $root} continue
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            if {[dict exists $::is_added [$iterm getInst]]} continue
+            set d [distance $here [center [$iterm getInst]]]
+            if {$nearest eq "" || $d < $nearest} {
+                set nearest $d
+            }
+        }
+        if {$nearest eq ""} continue
+        if {$best_distance eq "" || $nearest < $best_distance} {
+            set best $net
+            set best_distance $nearest
+        }
+    }
+    return [list $best $best_distance]
+}
+
 set chain_growth {}
 set chain_tails {}
 set chain_heads {}
@@ -463,7 +522,8 @@ foreach name $scans {
     } else {
         set enable_source [$next getInst]
     }
-    set enable [[$enable_source findITerm SE] getNet]
+    lassign [nearest_enable $inst [[$enable_source findITerm SE] getNet]] enable enable_distance
+    puts "scan enable of $name: [$enable getName], [format %.1f [ord::dbu_to_microns $enable_distance]] um from its nearest pin"
     set before [$next getNet]
     if {$before eq "NULL"} {
         error "eco: the scan input ahead of $name, [[$next getInst] getName]/[[$next getMTerm] getName], has no net"

@@ -92,7 +92,7 @@ except = ["*overrun*", "u_cdc_status.data_q[2]*", "u_cdc_status.hold_q[2]*", "ec
     "_28724_", "_28957_", "_28959_", "_28960_", "_28961_", "_29075_", "_29076_", "_29093_", "_29094_",
     "_29108_", "_29109_", "load_slew14753", "load_slew41069", "port_buffer_2099", "rebuffer54477",
     "rebuffer54500", "rebuffer8904"]
-reason = "ECO 2 adds the overrun flag's flops (u_status.overrun_q, u_status.overrun_sent_q, u_ahb_slave.overrun_q and the status crossing's third bit) and the eco_* gates of the new transfer condition and ready threshold with their repair buffers; the ingress registers free_q, in_valid_q, lost_q, phase_q and ready_q, the base gates _28720_ to _28735_ and the hrdata[10] output buffer output2014 read the new gates; the three new main-clock flops enter chain 32 ahead of ready_q and the two new hclk flops end chain 38 ahead of scan_out_buffer_38; the 26 base cells from _19916_ to rebuffer8904 served only the old transfer condition and are removed"
+reason = "ECO 2 adds the overrun flag's flops (u_status.overrun_q, u_status.overrun_sent_q, u_ahb_slave.overrun_q and the status crossing's third bit) and the eco_* gates of the new transfer condition and ready threshold with their repair buffers; the ingress registers free_q, in_valid_q, lost_q, phase_q and ready_q, the base gates _28710_ and _28720_ to _28735_ and the hrdata[10] output buffer output2014 read the new gates; the three new main-clock flops enter chain 32 ahead of ready_q and the two new hclk flops end chain 38 ahead of scan_out_buffer_38; the 25 base cells from _19916_ to rebuffer8904 served only the old transfer condition and are removed"
 
 # scan_en high with every clock gate forced open; not a run of the design's bench, because on a
 # netlist scan_en shifts the chains
