@@ -33,7 +33,7 @@ export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
 
 .PHONY: synth floorplan place cts grt route eco final gds early check-floorplan check-floorplan-bad abstract \
-	signoff signoff-all signoff-eco power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
+	signoff signoff-all signoff-eco release power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_1_floorplan.odb
@@ -153,14 +153,21 @@ $(B)/6_final.gds: $(B)/6_final.odb flow/merge_gds.py
 power-sources: $(B)/6_final.odb
 	python3 flow/bump_sources.py $(B)/6_final.def signoff/$(LEVEL)_power.toml
 
-# the level's sign-off, against this build's layout; RECORD=1 writes its figures to runs/signoff.csv
+# the level's sign-off, against this build's layout; RECORD=1 writes its figures to runs/signoff.csv,
+# RELEASE=1 judges the release bars, where nothing may stay open
+SIGNOFF_FLAGS = -j $(THREADS) -D build=$(BUILD) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+
 signoff: $(B)/6_final.gds $(if $(filter wdec,$(LEVEL)),power-sources)
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) -D build=$(BUILD) $(if $(RECORD),--record)
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 
 # every level from its sources, the slice first, with the sign-off run (its figures recorded) and
 # the own scripts; each step runs even where an earlier one failed, and the target fails if any did
 OWN_CHECKS_wdec_slice = check-floorplan clock-report slvt-share scan-shift reset-x equivalence
 OWN_CHECKS_wdec = $(OWN_CHECKS_wdec_slice) flat-timing
+
+# release: every level of both revisions from its sources, with the release bars
+release:
+	$(MAKE) signoff-all RELEASE=1
 
 signoff-all:
 	@failed=0; for level in wdec_slice wdec; do \
@@ -178,7 +185,7 @@ signoff-all:
 # each with its whole sign-off and the own checks that apply to an ECO; the power sources are the
 # base's, since the ECOs change no supply
 OWN_CHECKS_ECO = scan-shift clock-report slvt-share
-ECO_SIGNOFF = signoff run -j $(THREADS) -D build=$(BUILD) $(if $(RECORD),--record)
+ECO_SIGNOFF = signoff run $(SIGNOFF_FLAGS)
 
 signoff-eco:
 	@$(MAKE) eco2 || exit 1; \
