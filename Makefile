@@ -33,7 +33,7 @@ export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
 
 .PHONY: synth floorplan place cts grt route eco final gds early check-floorplan check-floorplan-bad abstract \
-	signoff signoff-all signoff-eco release power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
+	signoff signoff-all signoff-eco eco1-checks eco2-checks release power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_1_floorplan.odb
@@ -153,9 +153,8 @@ $(B)/6_final.gds: $(B)/6_final.odb flow/merge_gds.py
 power-sources: $(B)/6_final.odb
 	python3 flow/bump_sources.py $(B)/6_final.def signoff/$(LEVEL)_power.toml
 
-# the level's sign-off, against this build's layout; RECORD=1 writes its figures to runs/signoff.csv,
-# RELEASE=1 judges the release bars, where nothing may stay open
-SIGNOFF_FLAGS = -j $(THREADS) -D build=$(BUILD) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+# the level's sign-off, against this build's layout; RECORD=1 writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS = -j $(THREADS) -D build=$(BUILD) $(if $(RECORD),--record)
 
 signoff: $(B)/6_final.gds $(if $(filter wdec,$(LEVEL)),power-sources)
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
@@ -165,9 +164,15 @@ signoff: $(B)/6_final.gds $(if $(filter wdec,$(LEVEL)),power-sources)
 OWN_CHECKS_wdec_slice = check-floorplan clock-report slvt-share scan-shift reset-x equivalence
 OWN_CHECKS_wdec = $(OWN_CHECKS_wdec_slice) flat-timing
 
-# release: every level of both revisions from its sources, with the release bars
+# release: the four configurations with the release bars, where nothing may stay open and the
+# figures are compared with runs/signoff.csv, which signoff-all records in runs of its own; on the
+# builds that signoff-all leaves, each slice before the top that reads its run
+RELEASE_CONFIGS = wdec_slice wdec wdec_slice_eco1 wdec_eco2
+
 release:
-	$(MAKE) signoff-all RELEASE=1
+	@failed=0; for config in $(RELEASE_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(THREADS) -D build=$(BUILD) --release || failed=1; \
+	done; exit $$failed
 
 signoff-all:
 	@failed=0; for level in wdec_slice wdec; do \
@@ -182,23 +187,33 @@ signoff-all:
 	exit $$failed
 
 # the ECO revision on the base's routed layouts: the ECO 1 slice, then the ECO 2 top on its views,
-# each with its whole sign-off and the own checks that apply to an ECO; the power sources are the
-# base's, since the ECOs change no supply
-OWN_CHECKS_ECO = scan-shift clock-report slvt-share
+# each with its whole sign-off and the own checks that apply to an ECO, the ECO 2 top's flat
+# timing with the ECO 1 slices among them; the power sources are the base's, since the ECOs change
+# no supply
+OWN_CHECKS_ECO = scan-shift clock-report slvt-share reset-x
 ECO_SIGNOFF = signoff run $(SIGNOFF_FLAGS)
 
 signoff-eco:
 	@$(MAKE) eco2 || exit 1; \
 	failed=0; \
 	$(ECO_SIGNOFF) signoff/wdec_slice_eco1.toml || failed=1; \
-	for check in $(OWN_CHECKS_ECO); do \
-		$(ECO1_LEVEL) $$check || failed=1; \
-	done; \
+	$(MAKE) eco1-checks || failed=1; \
 	$(ECO_SIGNOFF) signoff/wdec_eco2.toml || failed=1; \
-	for check in $(OWN_CHECKS_ECO); do \
+	$(MAKE) eco2-checks || failed=1; \
+	$(MAKE) eco-count eco-count-bad eco-equivalence eco-base-equivalence || failed=1; \
+	exit $$failed
+
+# the own checks of each ECO level on its build; every check runs, and the target fails if any did
+eco1-checks:
+	@failed=0; for check in $(OWN_CHECKS_ECO); do \
+		$(ECO1_LEVEL) $$check || failed=1; \
+	done; exit $$failed
+
+eco2-checks:
+	@failed=0; for check in $(OWN_CHECKS_ECO); do \
 		$(ECO2_LEVEL) SLICE_B=$(ECO1_DIR) $$check || failed=1; \
 	done; \
-	$(MAKE) eco-count eco-count-bad eco-equivalence eco-base-equivalence || failed=1; \
+	$(ECO2_LEVEL) FLAT_SLICE=$(ECO1_DIR) FLAT_TOP=$(ECO2_DIR) flat-timing || failed=1; \
 	exit $$failed
 
 # constraints and taps of the placed design against the level's limits
@@ -256,20 +271,22 @@ slvt-share-bad: $(B)/6_final.odb
 
 # the top with every slice's own netlist and parasitics, each mode and corner a session; the
 # levels' final parasitics are sign-off's extraction (runs/flat_timing_correlation.rst)
-FLAT_TIMING = SLICE_BUILD=$(BUILD)/wdec_slice TOP_BUILD=$(BUILD)/wdec $(PNR) flow/flat_timing.tcl
+FLAT_SLICE ?= $(BUILD)/wdec_slice
+FLAT_TOP ?= $(BUILD)/wdec
+FLAT_TIMING = SLICE_BUILD=$(FLAT_SLICE) TOP_BUILD=$(FLAT_TOP) $(PNR) flow/flat_timing.tcl
 
 flat-timing:
 	@failed=0; for mode in func shift; do for corner in ss ff; do \
 		MODE=$$mode CORNER=$$corner LEAST_SLACK=$(FLAT_LEAST_SLACK) $(FLAT_TIMING) \
-			> $(BUILD)/wdec/flat_$$mode.$$corner.log 2>&1 || failed=1; \
-		grep -A2 "^flat timing" $(BUILD)/wdec/flat_$$mode.$$corner.log; \
+			> $(FLAT_TOP)/flat_$$mode.$$corner.log 2>&1 || failed=1; \
+		grep -A2 "^flat timing" $(FLAT_TOP)/flat_$$mode.$$corner.log; \
 	done; done; exit $$failed
 
 flat-timing-bad:
-	@if MODE=shift CORNER=ss LEAST_SLACK=1000 $(FLAT_TIMING) > $(BUILD)/wdec/flat_bad.log 2>&1; then \
+	@if MODE=shift CORNER=ss LEAST_SLACK=1000 $(FLAT_TIMING) > $(FLAT_TOP)/flat_bad.log 2>&1; then \
 		echo "flat-timing passed a least slack of 1 ns"; exit 1; \
 	fi
-	@grep "wns" $(BUILD)/wdec/flat_bad.log
+	@grep "wns" $(FLAT_TOP)/flat_bad.log
 	@echo "flat-timing refused a least slack of 1 ns, as it must"
 
 clean-level:

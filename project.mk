@@ -113,7 +113,7 @@ reset-x:
 	@for stage in $(filter synth routed,$(RESET_STAGES)); do \
 		netlist=$$([ $$stage = synth ] && echo 1_synth.v || echo 6_final.v); \
 		python3 verify/netlist_copy.py $(B)/$$netlist $(RESET_DIR)/$$stage.v > /dev/null || exit 1; \
-		$(if $(TOP_LEVEL),python3 verify/netlist_copy.py $(BUILD)/wdec_slice/$$netlist $(RESET_DIR)/slice_$$stage.v > /dev/null || exit 1;) \
+		$(if $(TOP_LEVEL),python3 verify/netlist_copy.py $(SLICE_B)/$$netlist $(RESET_DIR)/slice_$$stage.v > /dev/null || exit 1;) \
 	done
 	@failed=0; for order in $(RESET_ORDERS_$(LEVEL)); do \
 		for stage in $(RESET_STAGES); do \
