@@ -15,6 +15,22 @@ wdec,setup_slack_ns,0.005306
 wdec,synth_cells,18324
 wdec,timed_endpoints,38786
 wdec,wire_length_um,847691
+wdec_eco2,bench_first_row_latency_cycles,14
+wdec_eco2,bench_weights_per_cycle,96
+wdec_eco2,bench_weights_per_lane_cycle,2
+wdec_eco2,cell_area_um2,7676.4
+wdec_eco2,core_area_um2,142084
+wdec_eco2,die_area_um2,143893
+wdec_eco2,excepted_endpoints,376
+wdec_eco2,exceptions,14
+wdec_eco2,hold_slack_ns,0.00424
+wdec_eco2,max_delays_ns,0.68
+wdec_eco2,period_ns,0.68
+wdec_eco2,power_mw,361.684
+wdec_eco2,setup_slack_ns,0.004949
+wdec_eco2,synth_cells,18343
+wdec_eco2,timed_endpoints,38806
+wdec_eco2,wire_length_um,849539
 wdec_slice,bench_first_row_latency_cycles,14
 wdec_slice,bench_weights_per_cycle,96
 wdec_slice,bench_weights_per_lane_cycle,2
@@ -33,15 +49,15 @@ wdec_slice,wire_length_um,135772
 wdec_slice_eco1,bench_first_row_latency_cycles,14
 wdec_slice_eco1,bench_weights_per_cycle,96
 wdec_slice_eco1,bench_weights_per_lane_cycle,2
-wdec_slice_eco1,cell_area_um2,3106.72
+wdec_slice_eco1,cell_area_um2,3106.65
 wdec_slice_eco1,core_area_um2,7948.78
 wdec_slice_eco1,die_area_um2,14888
 wdec_slice_eco1,excepted_endpoints,0
 wdec_slice_eco1,exceptions,2
 wdec_slice_eco1,hold_slack_ns,0.00585
 wdec_slice_eco1,period_ns,0.68
-wdec_slice_eco1,power_mw,56.1994
+wdec_slice_eco1,power_mw,56.1992
 wdec_slice_eco1,setup_slack_ns,0.013219
 wdec_slice_eco1,synth_cells,13611
 wdec_slice_eco1,timed_endpoints,19032
-wdec_slice_eco1,wire_length_um,136136
+wdec_slice_eco1,wire_length_um,136110
