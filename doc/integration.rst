@@ -11,7 +11,9 @@ VDD and VSS, fed from bumps over it. Its function, ports and registers are given
 specification (doc/plan.rst) and the interface document (doc/interface.rst).
 
 Figures below come from the whole sign-off of both levels on commit b61b9bd
-(runs/whole_signoff.rst and the README's table of targets), unless another run is named.
+(runs/whole_signoff.rst and the README's table of targets), unless another run is named. Release
+1.0 is commit 546a8ad: both revisions passed sign-off with the release bars at both levels
+(runs/release_1_0.rst).
 
 Outline and pins
 ================
@@ -334,11 +336,20 @@ What the views leave out
 Open items
 ==========
 
-These stand open for the base revision (README, commit 0d20152):
+These stand open at release 1.0 (commit 546a8ad), in both revisions:
 
-- The slice's standard-cell utilization is about 26% against the 56% target, because the two
-  columns of four SRAMs set the 1:2 outline (signoff/pending).
-- The DRC deck ran on a sample of windows: 36 of 162 at the slice and 288 of 1,440 at the top.
-- The SRAM's typical-only views make every figure through it an estimate.
-- The crossing assertions run only under ``make crossing-checks``, because sign-off's bench
-  check allows no binds into the design.
+- **Slice utilization.** The slice's standard-cell utilization is about 26% against the 56%
+  target, because the two columns of four SRAMs set the 1:2 outline (signoff/pending).
+- **Deck windows.** The DRC deck ran on a sample of windows.
+
+  - The slice: 95 of 162 windows over eight further draws of the base; 67 unread, 53 of them
+    over the SRAMs.
+  - The top: 288 of 1,440 windows in each sign-off run (runs/deck_windows.rst).
+
+- **SRAM views.** The SRAM's typical-only views make every figure through it an estimate.
+- **Crossing assertions.** They run only under ``make crossing-checks``, because sign-off's
+  bench check allows no binds into the design.
+- **Top closure.** The top's timing closure is sensitive to small changes in the slice's
+  views: views that differed by under 2 ps moved its repair at global route from -9 to
+  -176 ps. A changed slice therefore needs the top's sign-off again on its new views, as the
+  ECO revision had.

@@ -57,3 +57,7 @@ wdec,clean-2,sign-off,5.3,0,12.9,4.2,0,0,
 wdec_slice_eco1,clean-2,ECO stage,13.2,0,20.6,5.3,,0,
 wdec_slice_eco1,clean-2,sign-off,13.2,0,,5.9,0,0,
 wdec_eco2,clean-2,ECO stage,5.8,0,12.8,1.6,,0,
+wdec_slice_eco1,release-1,ECO stage,13.2,0,20.6,5.3,,0,
+wdec_slice_eco1,release-1,sign-off,13.2,0,20.5,5.9,0,0,
+wdec_eco2,release-1,ECO stage,5.0,0,12.8,1.5,,0,
+wdec_eco2,release-1,sign-off,4.9,0,12.9,4.2,0,0,

@@ -23,72 +23,72 @@ slice by lane, both clock trees and both global-route congestion maps (`make pic
 
 ## Targets and results
 
-Figures name the run that made them; runs/ has the records, runs/runs.csv the table of runs and
-runs/signoff.csv the recorded sign-off figures. The base revision is signed off at both levels:
-`make signoff-all` on a clean clone of commit bf035a0 ran the whole sign-off of each level with
-SIGNOFF PASS (runs/whole_signoff_2.rst). Of the ECO revision, the ECO 1 slice is signed off
-(SIGNOFF PASS on its build from the same clone); the ECO 2 top is built, counted and proved
-equal, but its whole sign-off has not been run (open, below).
+**Release 1.0 is commit 546a8ad.**
+
+- At that commit, `make release` ran the four sign-off configurations with `--release`: the
+  slice and the top in the base revision, and the ECO 1 slice and the ECO 2 top in the ECO
+  revision. All four gave SIGNOFF PASS, with nothing open under the release bars (21:49 to 00:12 UTC, one run at a time).
+- All of them ran on one clean clone: a build folder that started empty, THREADS=8.
+- runs/release_1_0.rst says which run made each figure. runs/signoff.csv holds the recorded
+  figures; the release runs compare against them.
+- runs/runs.csv is the table of runs.
 
 | target | limit | slice | top | ECO 1 slice | ECO 2 top | run |
 |---|---|---|---|---|---|---|
-| throughput | 2 weights per lane and cycle | | 2.000 | | 2.000 | sign-off bench check; `make bench-eco2` |
-| first-row latency | at most 16 cycles | | 14 | | | sign-off bench check |
-| setup at SS, func | no negative slack | +14.4 ps | +5.3 ps | +13.2 ps | +5.8 ps (flow, sign-off's parasitics) | whole sign-off; ECO stage |
-| setup at SS, shift | no negative slack | +4.617 ns | +274.1 ps | +4.615 ns | | whole sign-off |
-| hold at FF, both modes | no negative slack | +5.9 ps | +4.2 ps | +5.9 ps | +1.6 ps (flow) | same |
-| flat timing, func: setup at SS, hold at FF | no negative slack | | +5.4 ps, +4.2 ps | | | own script `make flat-timing` |
-| static IR drop | 0.5% slice, 2.5% top | 0.20% | 2.21% VDD, 2.07% VSS | 0.20% | | whole sign-off |
-| power at TT, workload | | 56.2 mW | 361.4 mW with six slices (24.3 mW own) | 56.2 mW | | whole sign-off |
-| DRC: router; deck beyond stock classes | none | 0; 0 | 0; 0 | 0; 0 | | whole sign-off (deck on sampled windows) |
+| throughput | 2 weights per lane and cycle | 2.000 | 2.000 | 2.000 | 2.000 | sign-off bench check |
+| first-row latency | at most 16 cycles | 14 | 14 | 14 | 14 | sign-off bench check |
+| setup at SS, func: WNS / TNS | no negative slack | +14.4 ps / 0 | +5.3 ps / 0 | +13.2 ps / 0 | +4.9 ps / 0 | release runs |
+| setup at SS, shift | no negative slack | +4.617 ns | +274.1 ps | +4.615 ns | +269.0 ps | release runs |
+| hold at FF, func and shift | no negative slack | +5.9 ps | +4.2 ps | +5.9 ps | +4.2 ps | release runs |
+| flat timing: func setup at SS, hold at FF | no negative slack | | +5.4 ps, +4.2 ps | | +4.9 ps, +4.2 ps | own script `make flat-timing`, `eco2-checks` |
+| static IR drop | 0.5% slice, 2.5% top | 0.20% | 2.21% VDD, 2.07% VSS | 0.20% | 2.21% VDD, 2.07% VSS | release runs |
+| power at TT, workload | | 56.2 mW | 361.4 mW with six slices | 56.2 mW | 361.7 mW with six ECO 1 slices | release runs |
+| DRC: router; deck beyond stock classes | none | 0; 0 | 0; 0 | 0; 0 | 0; 0 | release runs (deck on sampled windows) |
 | SLVT share | at most 32% | 26.4% | 27.7% | 26.3% | 27.6% | own script `make slvt-share` |
-| port-register skew at SS | 30 ps of the mean | 8.5 ps | 19.4 ps | | | own script `make clock-report` |
+| clock skew at SS; port registers from the mean | 30 ps | 14.3 ps; 8.5 ps | 30.8 ps; 19.4 ps | 14.4 ps; 8.2 ps | 31.0 ps; 19.4 ps | own script `make clock-report`; release runs |
 | scan shift, every chain | passes | 5 chains | 39 chains | 5 chains | 39 chains | own script `make scan-shift` |
-| four-state reset | no control output unknown | passes | passes | | | own script `make reset-x` (after the fix in 4ee2388) |
-| equivalence | proved | proved | proved | to ECO RTL and to the base outside the change | same | `make equivalence`, `eco-equivalence`, `eco-base-equivalence` |
-| ECO cells added or moved | at most 150 a level | | | 34 added, 0 moved | 54 added, 0 moved, 26 removed | `make eco-count` |
-| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | | sign-off coverage |
-| mutants, general and control | 85%, 70% | 100%, 90% | 93%, 95% | 100%, 95% | | sign-off mutants |
-| standard-cell utilization | 56% | 26% synthesized, 39% placed (open) | | | | floorplan; doc/plan.rst, section Placed cells |
-| cells | planned 14,000 and 18,000 | 13,648 synthesized, 18,741 placed | 18,324 own synthesized, 50,364 placed | 13,611, 18,775 | | doc/plan.rst, section Size |
+| four-state reset, every order | no control output unknown | passes | passes | passes | passes | own script `make reset-x` |
+| equivalence | proved | proved | proved | to ECO RTL, and to the base outside the change | same | `make equivalence`, `eco-equivalence`, `eco-base-equivalence` |
+| ECO cells added / moved / removed | at most 150 added or moved a level | | | 33 / 0 / 0 | 57 / 0 / 25 | `make eco-count`; sign-off frozen check |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | release runs |
+| mutants, general and control | 85%, 70% | 100%, 90% | 93.3%, 95% | 100%, 90% | 93.3%, 95% | release runs |
+| standard-cell utilization | 56% | 26% synthesized, 39% placed (open) | | same | | floorplan; doc/plan.rst, section Placed cells |
+| cells | planned 14,000 and 18,000 | 13,648 synthesized, 18,741 placed | 18,324 own synthesized, 50,364 placed | 13,611, 18,774 | 18,343, 50,396 | doc/plan.rst, section Size |
 | die area | 14,950 and 146,000 um2 | 14,888 um2 | 143,893 um2 | same | same | sign-off goals |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | not run (electrical fails) | whole runs as above |
+| sign-off verdict, with --release | SIGNOFF PASS | PASS | PASS | PASS | PASS | runs/release_1_0.rst |
 
-An empty cell in an ECO column is a check not run at that revision: flat timing and the
-four-state reset check of both ECO levels, and the IR drop, power, deck, coverage and mutants of
-the ECO 2 top, which has no whole sign-off yet. The ECO 2 top's figures are the flow's own final
-timing on sign-off's parasitics and the own scripts on the same clone's build.
+The ECO revision was made by scripts on the base's routed layouts. Placement, clock trees,
+pins and the netlist outside each change are unchanged, as sign-off's frozen check confirms at
+both ECO levels. A new flop's scan enable joins the nearest branch of the enable tree. The ECO
+stage first joined it to the branch of its neighbour in the chain, which broke the slew limit
+at two ECO 2 flops (0.361 ns against 0.32); the change is in 8ef4535.
 
-The top is repaired on the parasitics that sign-off reads (OpenROAD's extraction with the kit's
-rules and via resistances) in a stage after its routed repair, in place of the 20 ps margin
-that it kept over the flow's own extraction (runs/top_rc_correlation.rst). Flat timing now
-resolves its port references as sign-off does and agrees with it within 8 ps for setup and 1 ps
-for hold on the worst endpoints (runs/flat_timing_correlation.rst). The slice's inputs keep a
-minimum input delay of 0 ps, which is what the top's drivers give at FF (runs/hold_budget.rst).
+The top is repaired on the parasitics that sign-off reads: OpenROAD's extraction with the
+kit's rules and via resistances (runs/top_rc_correlation.rst). Flat timing agrees with sign-off
+within 8 ps for setup and 1 ps for hold (runs/flat_timing_correlation.rst). The slice's inputs
+keep a minimum input delay of 0 ps, which is what the top's drivers give at FF
+(runs/hold_budget.rst).
 
 What the runs leave unchecked or open:
 
-- The ECO 2 top has no whole sign-off run yet, and no run of either revision with `--release`.
-  A run of its logic, function and timing checks on the clean build passed frozen, equiv, rtl,
-  bench, crossings, slack (42 of 42) and the rest, but failed electrical: the scan enable of two
-  new flops (`u_cdc_status.hold_q[2]`, `u_status.overrun_sent_q`) has 0.361 ns of slew at SS
-  against 0.32, because the ECO stage joins their SE pins to a scan-enable branch without
-  buffering it again (signoff/pending). `make signoff-all` now runs both ECO levels after the
-  base.
-- The slice's standard-cell utilization is 26% (39% as placed) against 56%: the two columns of
-  four SRAMs set the 1:2 outline (signoff/pending).
-- The deck reads a sample of windows. At the slice, eight further draws read 95 of its 162
-  windows with no marker beyond the stock classes, and 67 (53 over the SRAMs) stay unread; the
-  top's 1,440 windows were read only in the sign-off's own draw (runs/deck_windows.rst).
-- The top's closure is sensitive to small changes at its inputs: views of the slice that
-  differed by under 2 ps sent its repair from -9 to -176 ps at global route, and a 10 ps input
-  budget for the slice cost it 95 ps. The slice's views therefore stay on the flow's own
-  extraction.
-- The base runs above used the sign-off configurations before the extra testbenches were added
-  for coverage and mutants; with them the counts are 29 of 30 and 19 of 20 at the top and 30 of
-  30 and 19 of 20 at the slice (runs/mutants.rst). Two survivors remain listed there, and one
-  more is caught only by `make crossing-checks`.
-- The SRAM has typical timing views only, so paths through it and its power are estimates.
+- **Slice utilization.** The slice's standard-cell utilization is 26% (39% as placed) against
+  56%, in both revisions, because the two columns of four SRAMs set the 1:2 outline. It is
+  listed in signoff/pending; that row is the project's own and no sign-off check judges it.
+- **Deck windows.** The deck reads a sample of windows.
+  - At the slice, eight further draws read 95 of its 162 windows, with no marker beyond the
+    stock classes. 67 stay unread, 53 of them over the SRAMs.
+  - The top's 1,440 windows were read only in the sign-off's own draws (runs/deck_windows.rst).
+- **Closure sensitivity.** The top's closure is sensitive to small changes at its inputs.
+  - Slice views that differed by under 2 ps sent its repair from -9 to -176 ps at global route.
+  - A 10 ps input budget for the slice cost it 95 ps.
+  - The slice's views therefore stay on the flow's own extraction.
+- **Mutants.** Survivors are listed in runs/mutants.rst, and one more is caught only by
+  `make crossing-checks`.
+- **SRAM views.** The SRAM has typical timing views only, so paths through it and its power are
+  estimates.
+- **signoff-all.** `make signoff-all` was not run in one piece at the release commit. Its parts
+  ran at 7286b7a and 546a8ad, and the base records at bf035a0 (runs/release_1_0.rst says which
+  ran where).
 
 ## RTL freeze and ECOs
 
@@ -121,16 +121,27 @@ bad case, the slack and router-marker check against signoff/pending, the equival
 level's routed netlist to its RTL, and both ECOs on the routed bases with their cell counts and
 equivalence proofs.
 
-`make signoff-all` rebuilds both levels from the sources, the slice first, and runs the whole
-sign-off of each (recording its figures in runs/signoff.csv) and the project's own scripts;
-`make signoff LEVEL=wdec_slice`, then `make signoff LEVEL=wdec`, does one level's build and
-sign-off. The ECO revisions are signed off with `signoff run signoff/wdec_slice_eco1.toml` and
-`signoff run signoff/wdec_eco2.toml` after `make eco2`. The project's own scripts run on a built
-level: `clock-report`, `slvt-share`, `flat-timing`, `scan-shift`, `reset-x` and `equivalence`,
-each with a `-bad` twin that must see its check fail on a broken input, and for the ECOs
-`eco-count`, `eco-equivalence` and `eco-base-equivalence` (with `eco-count-bad` and
-`eco-base-equivalence-bad`). `make handoff` writes the hand-off views of both revisions with a
-checksum manifest.
+`make signoff-all` rebuilds both revisions from the sources, in this order:
+
+1. the slice, then the top;
+2. the ECO 1 slice, then the ECO 2 top, on the base's routed layouts.
+
+It runs the whole sign-off of each level with `--record`, which writes its figures to
+runs/signoff.csv. It also runs the project's own scripts on each level:
+
+- base levels: `check-floorplan`, `clock-report`, `slvt-share`, `scan-shift`, `reset-x`,
+  `equivalence`, and at the top `flat-timing`;
+- ECO levels (`make eco1-checks eco2-checks`): the same clock, SLVT, scan and reset checks, and
+  the ECO 2 top's flat timing with the ECO 1 slices;
+- the ECO counts and proofs: `eco-count`, `eco-count-bad`, `eco-equivalence` and
+  `eco-base-equivalence`.
+
+Each own check has a `-bad` twin that must see the check fail on a broken input.
+
+`make release` then runs the four configurations with `--release` on those builds. Those runs
+compare their figures with the record and cannot write it. `make signoff LEVEL=wdec_slice`,
+then `make signoff LEVEL=wdec`, does one level's build and sign-off. `make handoff` writes the
+hand-off views of both revisions, with a checksum manifest.
 
 Other targets, each for `LEVEL=wdec_slice` (first) or `LEVEL=wdec`: `synth`, `floorplan`,
 `place`, `cts`, `grt`, `route`, `final`, `gds`, `abstract`, `early`, `check-floorplan`, and
