@@ -33,7 +33,7 @@ export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
 
 .PHONY: synth floorplan place cts grt route eco final gds early check-floorplan check-floorplan-bad abstract \
-	signoff signoff-all signoff-eco eco1-checks eco2-checks release power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
+	signoff signoff-all signoff-eco eco1-checks eco2-checks release excerpts power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_1_floorplan.odb
@@ -173,6 +173,12 @@ release:
 	@failed=0; for config in $(RELEASE_CONFIGS); do \
 		signoff run signoff/$$config.toml -j $(THREADS) -D build=$(BUILD) --release || failed=1; \
 	done; exit $$failed
+
+# short excerpts of the four sign-off reports, committed under runs/excerpts for review
+excerpts:
+	@for config in $(RELEASE_CONFIGS); do \
+		python3 flow/signoff_excerpt.py $(BUILD)/signoff/$$config/report.json runs/excerpts/$$config.txt || exit 1; \
+	done
 
 signoff-all:
 	@failed=0; for level in wdec_slice wdec; do \

@@ -58,7 +58,7 @@ slice, top, ECO 1 slice, ECO 2 top. Verdicts, as printed::
 Each report says release true and nothing not run. The four runs took 2 h 23 min in all, one
 at a time, with -j 8. The levels check of the ECO 2 top read the ECO 1 slice's release run.
 
-Figures of the release runs:
+Figures of the release runs (runs/excerpts/ holds an excerpt of each report, written by ``make excerpts``):
 
 ===================================  =================  =================  =================  =================
 Figure                               slice              top                ECO 1 slice        ECO 2 top

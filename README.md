@@ -103,7 +103,7 @@ specification of both is in doc/plan.rst (section ECO revisions) and doc/interfa
 - doc/interface.rst: ports, registers and the outcome where requests meet
 - doc/integration.rst: the block as the chip sees it, both revisions, and the hand-off views
 - doc/design_review.rst: the review findings and the runs that cover them
-- runs/: the run table (runs.csv), the sign-off figures (signoff.csv) and run records
+- runs/: the run table (runs.csv), the sign-off figures (signoff.csv), run records, and excerpts of the release sign-off reports (runs/excerpts/, written by `make excerpts`)
 - tools/README.rst: the tools behind each step and their versions
 
 ## Building and testing
