@@ -19,7 +19,10 @@ layouts.
 The routed top (600.2 x 239.8 um) by unit: six slices in a row, the crossbar along the north
 edge (green), ingress and tile buffer (blue) and dispatch and load bus (orange) along the south
 edge, and the AHB slave and crossings in the west column (red). doc/images/ also holds the
-slice by lane, both clock trees and both global-route congestion maps (`make pictures`).
+slice by lane, both clock trees and both global-route congestion maps (`make pictures`). The
+pictures come from the base build of 94a31e7, whose layouts are the released base revision (no
+flow input has changed since). The ECO revision moves no cell and adds 33 cells a slice and 57
+at the top, too few to show at this scale.
 
 ## Targets and results
 
