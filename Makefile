@@ -25,14 +25,14 @@ MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py
 export LEVEL THREADS PLATFORM_DIR LIB_DIR MACRO_LEFS MACRO_LIBS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT
 export CORE_UTILIZATION ASPECT MACRO_HALO MACRO_HALO_X MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ASYNC_INPUTS ?=
-export SOUTH_STRIP NORTH_STRIP WEST_COLUMN CHANNEL PLACE_DENSITY SCAN_PLAN ASYNC_INPUTS
+export SOUTH_STRIP NORTH_STRIP WEST_COLUMN CHANNEL PLACE_DENSITY SCAN_PLAN ASYNC_INPUTS SRAM_COLUMNS PLACED_GROWTH
 export CTS_MAX_SKEW CTS_OPTIONS GATE_SPAN SRAM_CLOCK_LEAD PORT_CLOCK_PAD PORT_CLOCK_PAD_LEAST HOLD_MARGIN
 export CLOCK MAX_PORT_SKEW LEAD_LEAST LEAD_MOST MAX_BALANCE
 export SETUP_MARGIN SLVT_GOAL SLVT_STEPS FINAL_INPUT RC_MARGIN OPENROAD
 export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
 
-.PHONY: synth floorplan place cts grt route eco final gds early check-floorplan check-floorplan-bad abstract \
+.PHONY: synth floorplan place cts grt route eco final gds early check-floorplan check-floorplan-bad check-floorplan-unlisted regions abstract \
 	signoff signoff-all signoff-eco eco1-checks eco2-checks release excerpts power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
 
 synth: $(B)/1_synth.v
@@ -58,7 +58,8 @@ $(B)/1_synth.v: $(B)/1_synth.stamp
 
 $(B)/2_1_floorplan.stamp: $(B)/1_synth.v FORCE
 	@$(STAMP) $@ $(B)/1_synth.v flow/floorplan.tcl $(wildcard flow/floorplan*.py) \
-		flow/libraries.tcl flow/pdn_$(LEVEL).tcl flow/$(LEVEL).mk constraints/$(LEVEL).func.sdc
+		flow/libraries.tcl flow/pdn_$(LEVEL).tcl flow/$(LEVEL).mk constraints/$(LEVEL).func.sdc \
+		SRAM_COLUMNS="$(SRAM_COLUMNS)" PLACED_GROWTH=$(PLACED_GROWTH)
 
 $(B)/2_1_floorplan.odb: $(B)/2_1_floorplan.stamp
 	$(PNR) -log $(B)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
@@ -226,9 +227,18 @@ eco2-checks:
 early: $(B)/3_3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(B)/3_3_place.def
 
-# floorplan and scan targets of the placed design
-check-floorplan: $(B)/3_3_place.odb
-	DB=$(B)/3_3_place.odb $(PNR) flow/check_floorplan.tcl
+# floorplan and scan targets of the routed design, its utilization included
+check-floorplan: $(B)/6_final.odb
+	DB=$(B)/6_final.odb $(PNR) flow/check_floorplan.tcl
+
+# the same check with a pending list that lists no utilization miss, which it must refuse
+check-floorplan-unlisted: $(B)/6_final.odb
+	@if DB=$(B)/6_final.odb CHECK_PENDING=tests/cases/pending_none $(PNR) flow/check_floorplan.tcl \
+		> $(B)/check_floorplan_unlisted.log 2>&1; then \
+		echo "check-floorplan passed an unlisted utilization miss"; exit 1; \
+	fi
+	@grep "^FAIL utilization" $(B)/check_floorplan_unlisted.log
+	@echo "check-floorplan refused the unlisted utilization miss, as it must"
 
 # the same check with one macro turned upside down, which it must refuse
 check-floorplan-bad: $(B)/3_3_place.odb
@@ -238,6 +248,11 @@ check-floorplan-bad: $(B)/3_3_place.odb
 	fi
 	@grep "^FAIL macro" $(B)/check_floorplan_bad.log
 	@echo "check-floorplan refused the turned macro, as it must"
+
+# placed utilization of the strips, channels and columns of a stage's database
+REGION_STAGE ?= 3_3_place
+regions: $(B)/$(REGION_STAGE).odb
+	@DB=$(B)/$(REGION_STAGE).odb $(PNR) flow/region_report.tcl | grep -A20 "^regions of"
 
 # timing views of the routed slice for the top, one corner a session
 abstract: $(B)/abstract/wdec_slice.lef

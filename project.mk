@@ -43,7 +43,8 @@ ci-eco:
 # pending list: setup after placement (hold is repaired after the clock tree), both when final
 ci-checks:
 	for level in $(LEVELS); do \
-		$(MAKE) LEVEL=$$level early check-floorplan check-floorplan-bad || exit 1; \
+		$(MAKE) LEVEL=$$level early check-floorplan check-floorplan-bad \
+			$$([ $$level = wdec_slice ] && echo check-floorplan-unlisted) || exit 1; \
 		python3 flow/check_slack.py --setup-only $$level placed $(BUILD)/$$level/3_3_place.log signoff/pending || exit 1; \
 		python3 flow/check_slack.py $$level final $(BUILD)/$$level/6_final.log signoff/pending || exit 1; \
 	done
@@ -201,3 +202,21 @@ level-pictures:
 	$(PICTURE_LAYOUT) --def $(CLOCK_TREE_DEF) --congestion $(PICTURE_WORK)/congestion.csv doc/images/$(LEVEL)_congestion.png \
 		> $(PICTURE_WORK)/congestion_picture.log 2>&1 || { tail -20 $(PICTURE_WORK)/congestion_picture.log; exit 1; }
 	@cat $(PICTURE_WORK)/congestion_picture.log
+
+# placement by unit and congestion of one stage of a build, for run records
+PICTURE_STAGE ?= 5_1_grt
+PICTURE_OUT ?= $(PICTURE_DIR)/$(LEVEL)_$(PICTURE_STAGE)
+
+.PHONY: stage-pictures
+stage-pictures:
+	@rm -rf $(PICTURE_WORK) && mkdir -p $(PICTURE_WORK) $(dir $(PICTURE_OUT))
+	PICTURE_ODB=$(B)/$(PICTURE_STAGE).odb PICTURE_DEF=$(PICTURE_WORK)/stage.def \
+		$(PNR) flow/picture_def.tcl > $(PICTURE_WORK)/def.log 2>&1 || { tail -20 $(PICTURE_WORK)/def.log; exit 1; }
+	$(PICTURE_LAYOUT) --def $(PICTURE_WORK)/stage.def --units $(PICTURE_OUT)_units.png \
+		> $(PICTURE_WORK)/layout.log 2>&1 || { tail -20 $(PICTURE_WORK)/layout.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_WORK)/stage.def PICTURE_MAP=$(PICTURE_WORK)/congestion.csv \
+		openroad -gui -no_splash -exit flow/picture_congestion.tcl > $(PICTURE_WORK)/congestion.log 2>&1 \
+		|| { tail -20 $(PICTURE_WORK)/congestion.log; exit 1; }
+	$(PICTURE_LAYOUT) --def $(PICTURE_WORK)/stage.def --congestion $(PICTURE_WORK)/congestion.csv $(PICTURE_OUT)_congestion.png \
+		> $(PICTURE_WORK)/congestion_picture.log 2>&1 || { tail -20 $(PICTURE_WORK)/congestion_picture.log; exit 1; }
+	@cat $(PICTURE_WORK)/layout.log $(PICTURE_WORK)/congestion_picture.log

@@ -1,4 +1,5 @@
 read_db $::env(DB)
+source flow/regions.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set level $::env(LEVEL)
@@ -58,28 +59,46 @@ if {$level eq "wdec_slice"} {
     set ratio [expr {$die_height / $die_width}]
     result [expr {abs($ratio - 2.0) <= 0.02}] aspect "height over width [format %.3f $ratio], target 2 within 1%"
 
-    # utilization of the synthesized cells over the core less the SRAMs, 56% within 1.5 points,
-    # unless the SRAM columns set the height: then the core is no taller than they need
-    set sram_area 0.0
-    set column_height 0.0
-    foreach inst $macros {
-        set box [$inst getBBox]
-        set sram_area [expr {$sram_area + [um [$box dx]] * [um [$box dy]]}]
+    # utilization over the core less the SRAMs and their halos, of the synthesized and of the
+    # placed cells; a miss passes only under its row in the pending list
+    set halo_x [expr {$::env(MACRO_HALO_X) ne "" ? $::env(MACRO_HALO_X) : $::env(MACRO_HALO)}]
+    set table [region_table $block $::env(MACRO_HALO) $halo_x]
+    set free 0.0
+    set placed_area 0.0
+    foreach region $table {
+        set free [expr {$free + [lindex $region 5]}]
+        set placed_area [expr {$placed_area + [lindex $region 6]}]
     }
-    set free [expr {[um [$core dx]] * [um [$core dy]] - $sram_area}]
     set synth_area [[odb::dbDoubleProperty_find $block synth_cell_area] getValue]
-    set utilization [expr {100.0 * $synth_area / $free}]
-    set ys [lsort -real [lmap inst $macros {um [[$inst getBBox] yMin]}]]
-    set tops [lsort -real [lmap inst $macros {um [[$inst getBBox] yMax]}]]
-    set column_height [expr {[lindex $tops end] - [lindex $ys 0]}]
-    set sram_bound [expr {[um [$core dy]] <= $column_height + 2 * 0.27 + 0.27 + 0.001}]
-    result [expr {abs($utilization - 56.0) <= 1.5 || ($utilization < 56.0 && $sram_bound)}] \
-        utilization "synthesized cells [format %.1f $utilization]% of [format %.0f $free] um2, target 56%\
-        [expr {$sram_bound ? {(core height set by the SRAM columns)} : {}}]"
+    set pending_path [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+    set pending {}
+    if {[file exists $pending_path]} {
+        set handle [open $pending_path]
+        foreach line [split [read $handle] \n] {
+            if {[string trim $line] ne "" && ![string match #* $line]} {
+                lappend pending [lindex $line 0]
+            }
+        }
+        close $handle
+    }
+    foreach {kind area} [list synthesized $synth_area placed $placed_area] {
+        set utilization [expr {100.0 * $area / $free}]
+        set key utilization_${kind}_$level
+        set detail "$kind cells [format %.1f $area] um2, [format %.1f $utilization]% of [format %.1f $free] um2\
+            free, target 56%"
+        if {$utilization >= 56.0} {
+            result [expr {$key ni $pending}] utilization_$kind "$detail[expr {$key in $pending ? ", yet $key is listed" : ""}]"
+        } elseif {$key in $pending} {
+            puts "LISTED utilization_$kind: $detail, under $key in $pending_path"
+        } else {
+            result 0 utilization_$kind "$detail, and $pending_path does not list $key"
+        }
+    }
     result [expr {$::env(CORE_UTILIZATION) == 56 && $::env(ASPECT) == 2.0}] outline_settings \
         "CORE_UTILIZATION $::env(CORE_UTILIZATION), ASPECT $::env(ASPECT)"
-    result [expr {100.0 * $cell_area / $free <= 75.0}] placed_utilization \
-        "placed cells [format %.1f [expr {100.0 * $cell_area / $free}]]% of the free core, at most 75%"
+    result [expr {100.0 * $placed_area / $free <= 75.0}] placed_utilization \
+        "placed cells [format %.1f [expr {100.0 * $placed_area / $free}]]% of the free core, at most 75%"
+    print_regions $table
 } else {
     set ratio [expr {$die_width / $die_height}]
     result [expr {$ratio >= 2.5 && $ratio <= 3.5}] aspect "width over height [format %.3f $ratio], target 2.5 to 3.5"
@@ -102,11 +121,23 @@ foreach inst $macros {
     set west [um [$box xMin]]
     set east [um [$box xMax]]
     if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-        # pins on the master's west edge: the west column is mirrored so that they face the centre
-        if {$west + $east < $core_west + $core_east} {
-            result [expr {$orient eq "MY" && abs($west - $core_west) < 0.001}] macro "$name $orient at x $west, west column MY flush with the core"
+        # pins on the master's west edge: a column at a core edge faces inwards, and a middle
+        # column may face either of its channels
+        if {abs($west - $core_west) < 0.001} {
+            result [expr {$orient eq "MY"}] macro "$name $orient at x $west, flush with the west core edge, pins east"
+        } elseif {abs($east - $core_east) < 0.001} {
+            result [expr {$orient eq "R0"}] macro "$name $orient to x $east, flush with the east core edge, pins west"
         } else {
-            result [expr {$orient eq "R0" && abs($east - $core_east) < 0.001}] macro "$name $orient to x $east, east column R0 flush with the core"
+            set clear 1
+            foreach other $macros {
+                set box2 [$other getBBox]
+                if {$other eq $inst || [um [$box2 yMax]] <= [um [$box yMin]] || [um [$box2 yMin]] >= [um [$box yMax]]} continue
+                set pin_x [expr {$orient eq "R0" ? $west : $east}]
+                if {$pin_x > [um [$box2 xMin]] - 2 * $halo_x && $pin_x < [um [$box2 xMax]] + 2 * $halo_x} {
+                    set clear 0
+                }
+            }
+            result [expr {$orient in {R0 MY} && $clear}] macro "$name $orient at x $west, in a middle column, pins facing a channel"
         }
     } else {
         result [expr {$orient in {R0 MY}}] macro "$name $orient, N or FN"

@@ -25,7 +25,7 @@ def on_grid(value, grid, offset=0.0):
 
 
 def read_netlist(path):
-    netlist = {"macros": [], "ports": [], "cell_area": 0.0}
+    netlist = {"macros": [], "ports": [], "cell_area": 0.0, "groups": {}}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -35,6 +35,8 @@ def read_netlist(path):
                      "width": float(fields[3]), "height": float(fields[4])})
             elif fields[0] == "cell_area":
                 netlist["cell_area"] = float(fields[1])
+            elif fields[0] == "group_area":
+                netlist["groups"][fields[1]] = float(fields[2])
             elif fields[0] == "port":
                 netlist["ports"].append(
                     {"name": fields[1], "direction": fields[2], "use": fields[3]})
@@ -94,6 +96,14 @@ def write(path, lines):
 
 
 def slice_floorplan(netlist, settings):
+    if settings.get("SRAM_COLUMNS"):
+        die, core, outline, macros = column_floorplan(netlist, settings, parse_columns(settings["SRAM_COLUMNS"]))
+    else:
+        die, core, outline, macros = two_column_floorplan(netlist, settings)
+    return outline, macros, slice_pins(netlist, die, core)
+
+
+def two_column_floorplan(netlist, settings):
     utilization = settings["CORE_UTILIZATION"] / 100.0
     aspect = settings["ASPECT"]
     halo = settings["MACRO_HALO"]
@@ -150,7 +160,10 @@ def slice_floorplan(netlist, settings):
         macros.append(f"place_macro -macro_name {{{macro['name']}}} -location {{{x} {y}}} "
                       f"-orientation {orient}")
     macros.append(f"set macro_halo {halo}")
+    return die, core, outline, macros
 
+
+def slice_pins(netlist, die, core):
     # inputs on the south edge: scan and control at the west, the load bus in the middle, codebook
     # at the east; the row on the north edge in word order from west to east. The scan outputs
     # stay beside the scan inputs, because the top's scan pins are on its south edge.
@@ -177,14 +190,131 @@ def slice_floorplan(netlist, settings):
     pins = []
     spread(names(*south_order), core[0], core[2], 0.0, PIN_LAYER_VERTICAL, pins)
     spread(names(*north_order), core[0], core[2], die[3], PIN_LAYER_VERTICAL, pins)
-    return outline, macros, pins
+    return pins
+
+
+def parse_columns(text):
+    """Columns west to east, each a list of SRAM slots south to north: (lane, facing) or None."""
+    columns = []
+    for column in text.split("/"):
+        slots = []
+        for slot in column.split(","):
+            slot = slot.strip()
+            if slot == "-":
+                slots.append(None)
+            elif re.fullmatch(r"\d+[EW]", slot):
+                slots.append((int(slot[:-1]), slot[-1]))
+            else:
+                raise SystemExit(f"SRAM slot '{slot}' is neither a lane with E or W nor '-'")
+        columns.append(slots)
+    return columns
+
+
+def column_floorplan(netlist, settings, columns):
+    aspect = settings["ASPECT"]
+    halo = settings["MACRO_HALO"]
+    halo_x = settings.get("MACRO_HALO_X", halo)
+    growth = settings["PLACED_GROWTH"]
+    srams = {instance_index(macro["name"], "lane"): macro
+             for macro in netlist["macros"] if macro["master"].startswith("fakeram")}
+    lanes = sorted(lane for column in columns for lane, _ in filter(None, column))
+    if lanes != sorted(srams):
+        raise SystemExit(f"SRAM columns hold lanes {lanes}, the netlist has {sorted(srams)}")
+    sram_width = srams[lanes[0]]["width"]
+    sram_height = srams[lanes[0]]["height"]
+    rows = max(len(column) for column in columns)
+    span = rows * sram_height + (rows - 1) * MACRO_GAP
+    count = len(columns)
+    groups = netlist["groups"]
+    if not groups:
+        raise SystemExit("the netlist query gave no cell area by group")
+
+    # the placed cells that the synthesized ones grow to, at the utilization over the core less the
+    # SRAMs and their halos; the tile storage sizes the south strip, the row register and the
+    # ports the north strip, and the lanes take the channels beside the SRAMs
+    utilization = settings["CORE_UTILIZATION"] / 100.0
+    placed = {"south": groups["tile"], "north": groups["row"] + groups["ports"], "lanes": groups["lanes"]}
+    placed = {region: growth * area for region, area in placed.items()}
+    need = sum(placed.values()) / utilization
+
+    def blocked(core_width):
+        # outer columns lose their halo outside the core, and a column's SRAMs share their halos
+        area = 0.0
+        for index, column in enumerate(columns):
+            width = sram_width + halo_x * (1 if index in (0, count - 1) else 2)
+            runs, length = [], 0
+            for slot in column + [None]:
+                if slot is None:
+                    if length:
+                        runs.append(length)
+                    length = 0
+                else:
+                    length += 1
+            area += sum(width * (n * sram_height + (n - 1) * MACRO_GAP + 2 * halo) for n in runs)
+        return area
+
+    core_width = count * sram_width + 2 * (count - 1) * halo_x
+    while True:
+        core_width = snap(core_width + SITE_WIDTH, SITE_WIDTH)
+        core_height = snap(aspect * (core_width + 2 * MARGIN) - 2 * MARGIN, ROW_HEIGHT)
+        free = core_width * core_height - blocked(core_width)
+        if free >= need and core_height >= span + 2 * halo + 4 * ROW_HEIGHT:
+            break
+    channel = (core_width - count * sram_width) / (count - 1) - 2 * halo_x
+
+    # lanes beyond what the channels and slots hold at the mean utilization go half to each strip
+    mean = sum(placed.values()) / free
+    empty = sum(rows - len(column) + column.count(None) for column in columns)
+    middle = (count - 1) * channel * (span + 2 * halo) + empty * sram_width * (sram_height + MACRO_GAP)
+    overflow = max(0.0, placed["lanes"] - mean * middle)
+    strips = core_height - span
+    share = (placed["south"] + overflow / 2) / (placed["south"] + placed["north"] + overflow)
+    south = snap(max(halo + 2 * ROW_HEIGHT, strips * share), ROW_HEIGHT)
+    print(f"floorplan: core {core_width} x {core_height} um, {count} SRAM columns of at most {rows}, "
+          f"channels {channel:.2f} um of cells, strips {south:.2f} um south and "
+          f"{core_height - span - south:.2f} um north with the halos")
+    print(f"floorplan: placed cells {sum(placed.values()):.1f} um2 (growth {growth}) over {free:.1f} um2 "
+          f"free ({100 * sum(placed.values()) / free:.1f}%)")
+    for region, area in placed.items():
+        print(f"floorplan: {region} holds {area:.1f} um2")
+    print(f"floorplan: channels and slots {middle:.1f} um2, lanes beyond them {overflow:.1f} um2")
+
+    die = (0.0, 0.0, round(core_width + 2 * MARGIN, 4), round(core_height + 2 * MARGIN, 4))
+    core = (MARGIN, MARGIN, round(MARGIN + core_width, 4), round(MARGIN + core_height, 4))
+    outline = [
+        f"initialize_floorplan -site asap7sc7p5t -die_area {{{' '.join(map(str, die))}}} "
+        f"-core_area {{{' '.join(map(str, core))}}}",
+        "set floorplan_bound regions",
+    ]
+
+    # outer columns flush with the core, the others at equal channels; R0 has its pins on the west
+    pitch = (core_width - sram_width) / (count - 1)
+    bottom = on_grid(core[1] + south, ROW_HEIGHT, MARGIN)
+    macros = []
+    for index, column in enumerate(columns):
+        x = core[0] if index == 0 else core[2] - sram_width if index == count - 1 else \
+            on_grid(core[0] + index * pitch, SITE_WIDTH, MARGIN)
+        for row, slot in enumerate(column):
+            if slot is None:
+                continue
+            lane, facing = slot
+            if (index == 0 and facing == "W") or (index == count - 1 and facing == "E"):
+                raise SystemExit(f"lane {lane} faces the core edge")
+            y = round(bottom + row * (sram_height + MACRO_GAP), 4)
+            orient = "MY" if facing == "E" else "R0"
+            macros.append(f"place_macro -macro_name {{{srams[lane]['name']}}} "
+                          f"-location {{{round(x, 4)} {y}}} -orientation {orient}")
+    macros.append(f"set macro_halo {halo}")
+    return die, core, outline, macros
 
 
 def main():
     level, netlist_path, build = sys.argv[1:4]
     netlist = read_netlist(netlist_path)
     settings = {key: float(os.environ[key]) for key in
-                ("CORE_UTILIZATION", "ASPECT", "MACRO_HALO") if os.environ.get(key)}
+                ("CORE_UTILIZATION", "ASPECT", "MACRO_HALO", "MACRO_HALO_X", "PLACED_GROWTH")
+                if os.environ.get(key)}
+    settings["SRAM_COLUMNS"] = os.environ.get("SRAM_COLUMNS", "")
     if level == "wdec_slice":
         outline, macros, pins = slice_floorplan(netlist, settings)
     else:

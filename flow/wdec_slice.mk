@@ -11,6 +11,13 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M6
 MACRO_HALO := 2.0
 
+# SRAM columns west to east, each south to north: lane and the side its pins face, or - for an
+# empty slot; empty keeps two columns of four along the core edges
+SRAM_COLUMNS ?=
+
+# placed over synthesized cell area, from the routed slice of release 1.0 (3,101.4 over 2,279.6 um2)
+PLACED_GROWTH := 1.36
+
 # placement
 PLACE_DENSITY := 0.60
 
