@@ -215,6 +215,7 @@ def column_floorplan(netlist, settings, columns):
     halo = settings["MACRO_HALO"]
     halo_x = settings.get("MACRO_HALO_X", halo)
     growth = settings["PLACED_GROWTH"]
+    density = settings["PLACE_DENSITY"]
     srams = {instance_index(macro["name"], "lane"): macro
              for macro in netlist["macros"] if macro["master"].startswith("fakeram")}
     lanes = sorted(lane for column in columns for lane, _ in filter(None, column))
@@ -230,10 +231,11 @@ def column_floorplan(netlist, settings, columns):
         raise SystemExit("the netlist query gave no cell area by group")
 
     # the placed cells that the synthesized ones grow to, at the utilization over the core less the
-    # SRAMs and their halos; the tile storage sizes the south strip, the row register and the
-    # ports the north strip, and the lanes take the channels beside the SRAMs
+    # SRAMs and their halos; the tile storage and the window beside it size the south strip, the
+    # row register and the ports the north strip, and the lanes take the channels beside the SRAMs
     utilization = settings["CORE_UTILIZATION"] / 100.0
-    placed = {"south": groups["tile"], "north": groups["row"] + groups["ports"], "lanes": groups["lanes"]}
+    placed = {"south": groups["tile"] + groups.get("window", 0.0), "north": groups["row"] + groups["ports"],
+              "lanes": groups["lanes"]}
     placed = {region: growth * area for region, area in placed.items()}
     need = sum(placed.values()) / utilization
 
@@ -253,31 +255,45 @@ def column_floorplan(netlist, settings, columns):
             area += sum(width * (n * sram_height + (n - 1) * MACRO_GAP + 2 * halo) for n in runs)
         return area
 
+    # an empty slot at the south or north end of a column widens that strip, any other one the
+    # channels beside it
+    slot = sram_width * (sram_height + MACRO_GAP)
+    slots = {"south": 0, "north": 0, "lanes": 0}
+    for column in columns:
+        padded = column + [None] * (rows - len(column))
+        for row, entry in enumerate(padded):
+            if entry is None:
+                slots["south" if row == 0 else "north" if row == rows - 1 else "lanes"] += 1
+
+    # the smallest core of the aspect with room for the placed cells at the utilization, whose
+    # strips, with their slots, hold the tile storage, window and row register at the placement
+    # density; the lanes take the channels and whatever room is left
+    def strip_need(region, core_width):
+        return max(2 * ROW_HEIGHT, (placed[region] / density - slots[region] * slot) / core_width)
+
     core_width = count * sram_width + 2 * (count - 1) * halo_x
     while True:
         core_width = snap(core_width + SITE_WIDTH, SITE_WIDTH)
         core_height = snap(aspect * (core_width + 2 * MARGIN) - 2 * MARGIN, ROW_HEIGHT)
         free = core_width * core_height - blocked(core_width)
-        if free >= need and core_height >= span + 2 * halo + 4 * ROW_HEIGHT:
+        rows_left = core_height - span - 4 * halo
+        if free >= need and rows_left >= strip_need("south", core_width) + strip_need("north", core_width):
             break
     channel = (core_width - count * sram_width) / (count - 1) - 2 * halo_x
+    middle = (count - 1) * channel * (span + 2 * halo) + slots["lanes"] * slot
 
-    # lanes beyond what the channels and slots hold at the mean utilization go half to each strip
-    mean = sum(placed.values()) / free
-    empty = sum(rows - len(column) + column.count(None) for column in columns)
-    middle = (count - 1) * channel * (span + 2 * halo) + empty * sram_width * (sram_height + MACRO_GAP)
-    overflow = max(0.0, placed["lanes"] - mean * middle)
-    strips = core_height - span
-    share = (placed["south"] + overflow / 2) / (placed["south"] + placed["north"] + overflow)
-    south = snap(max(halo + 2 * ROW_HEIGHT, strips * share), ROW_HEIGHT)
+    # rows beyond both strips' needs go to each in proportion to what it holds
+    spare = rows_left - strip_need("south", core_width) - strip_need("north", core_width)
+    south_rows = strip_need("south", core_width) + spare * placed["south"] / (placed["south"] + placed["north"])
+    south = snap(halo + south_rows, ROW_HEIGHT)
     print(f"floorplan: core {core_width} x {core_height} um, {count} SRAM columns of at most {rows}, "
           f"channels {channel:.2f} um of cells, strips {south:.2f} um south and "
           f"{core_height - span - south:.2f} um north with the halos")
     print(f"floorplan: placed cells {sum(placed.values()):.1f} um2 (growth {growth}) over {free:.1f} um2 "
           f"free ({100 * sum(placed.values()) / free:.1f}%)")
     for region, area in placed.items():
-        print(f"floorplan: {region} holds {area:.1f} um2")
-    print(f"floorplan: channels and slots {middle:.1f} um2, lanes beyond them {overflow:.1f} um2")
+        print(f"floorplan: {region} holds {area:.1f} um2, with {slots[region]} empty slots")
+    print(f"floorplan: channels and middle slots {middle:.1f} um2 for the lanes")
 
     die = (0.0, 0.0, round(core_width + 2 * MARGIN, 4), round(core_height + 2 * MARGIN, 4))
     core = (MARGIN, MARGIN, round(MARGIN + core_width, 4), round(MARGIN + core_height, 4))
@@ -312,7 +328,7 @@ def main():
     level, netlist_path, build = sys.argv[1:4]
     netlist = read_netlist(netlist_path)
     settings = {key: float(os.environ[key]) for key in
-                ("CORE_UTILIZATION", "ASPECT", "MACRO_HALO", "MACRO_HALO_X", "PLACED_GROWTH")
+                ("CORE_UTILIZATION", "ASPECT", "MACRO_HALO", "MACRO_HALO_X", "PLACED_GROWTH", "PLACE_DENSITY")
                 if os.environ.get(key)}
     settings["SRAM_COLUMNS"] = os.environ.get("SRAM_COLUMNS", "")
     if level == "wdec_slice":

@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
 }
 puts $query "cell_area\t$cell_area"
 
-# cell area by region of the slice: a register keeps its hierarchy, and a flattened cell takes the
-# group of the cells it drives, nearest first
+# cell area by unit of the slice: a register keeps its hierarchy, and a flattened cell takes the
+# unit of the cells it drives, nearest first
 if {$::env(LEVEL) eq "wdec_slice"} {
     set group [dict create]
     foreach inst [$block getInsts] {
@@ -32,6 +32,8 @@ if {$::env(LEVEL) eq "wdec_slice"} {
         set name [$inst getName]
         if {[string match u_tile_buffer.* $name]} {
             dict set group $name tile
+        } elseif {[string match u_window.* $name]} {
+            dict set group $name window
         } elseif {[string match u_row.* $name]} {
             dict set group $name row
         } elseif {[string first . $name] > 0} {
@@ -63,7 +65,7 @@ if {$::env(LEVEL) eq "wdec_slice"} {
             dict set group $name $best
         }
     }
-    set areas [dict create tile 0.0 row 0.0 lanes 0.0 ports 0.0]
+    set areas [dict create tile 0.0 window 0.0 row 0.0 lanes 0.0 ports 0.0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock]} continue
