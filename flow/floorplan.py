@@ -256,7 +256,8 @@ def column_floorplan(netlist, settings, columns):
         return area
 
     # an empty slot at the south or north end of a column widens that strip, any other one the
-    # channels beside it
+    # channels beside it; a strip's cells fill only the near half of a slot at its end, as a
+    # trial with the slot at the south showed
     slot = sram_width * (sram_height + MACRO_GAP)
     slots = {"south": 0, "north": 0, "lanes": 0}
     for column in columns:
@@ -269,7 +270,7 @@ def column_floorplan(netlist, settings, columns):
     # strips, with their slots, hold the tile storage, window and row register at the placement
     # density; the lanes take the channels and whatever room is left
     def strip_need(region, core_width):
-        return max(2 * ROW_HEIGHT, (placed[region] / density - slots[region] * slot) / core_width)
+        return max(2 * ROW_HEIGHT, (placed[region] / density - slots[region] * slot / 2) / core_width)
 
     core_width = count * sram_width + 2 * (count - 1) * halo_x
     while True:
