@@ -124,6 +124,11 @@ proc first_term {net want} {
     return NULL
 }
 
+# the level's own steps on the built tree
+if {[file exists flow/clock_tree_$::env(LEVEL).tcl]} {
+    source flow/clock_tree_$::env(LEVEL).tcl
+}
+
 # mean late arrival at the registers of one lane's address, read and select stages
 proc lane_arrival {lane} {
     global block

@@ -148,29 +148,7 @@ foreach second [dict values $follower] {
     dict set seconds $second 1
 }
 
-# a group's units as a serpentine in bands across its longer side, from one of four corners
-proc serpentine {units band corner} {
-    set xs [lmap unit $units {lindex $unit 0}]
-    set ys [lmap unit $units {lindex $unit 1}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set keyed {}
-    foreach unit $units {
-        set row [expr {[lindex $unit [expr {$wide ? 0 : 1}]] / $band}]
-        set along [lindex $unit [expr {$wide ? 1 : 0}]]
-        if {$corner & 1} {
-            set row [expr {-$row}]
-        }
-        set back [expr {($row % 2) ^ (($corner >> 1) & 1)}]
-        lappend keyed [list $row [expr {$back ? -$along : $along}] $unit]
-    }
-    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
-}
-
-# Chains follow the clock nets. The flops of one clock gate, or of the ungated clock, stay
-# together, so that neighbours in a chain share a branch of the tree; a shift path from another
-# gate's branch needs hold buffers at the fast corner. Each group is a serpentine that starts near
-# where the last one ended, and the domain's order is then cut into its chains.
+# chains of each domain in strips from west to east, each a serpentine from south to north
 set band [ord::microns_to_dbu 5.0]
 set record [open $::env(BUILD_DIR)/scan_chains.tsv w]
 foreach plan $::env(SCAN_PLAN) {
@@ -195,46 +173,42 @@ foreach plan $::env(SCAN_PLAN) {
             lappend units [list {*}[center $inst] [list $inst]]
         }
     }
-
-    # groups by clock net, each in its four serpentines
-    set groups {}
-    foreach unit $units {
-        dict lappend groups [[[[lindex $unit 2 0] findITerm CLK] getNet] getName] $unit
-    }
-    set ways {}
-    dict for {net members} $groups {
-        foreach corner {0 1 2 3} {
-            dict set ways $net $corner [serpentine $members $band $corner]
-        }
-    }
-
-    # nearest group next, from the first chain's scan input
-    set pin_box [lindex [[lindex [[$block findBTerm "scan_in\[$first\]"] getBPins] 0] getBoxes] 0]
-    set here [list [$pin_box xMin] [$pin_box yMin]]
-    set sequence {}
-    while {[dict size $ways]} {
-        set best ""
-        dict for {net corners} $ways {
-            dict for {corner order} $corners {
-                set distance [expr {abs([lindex $order 0 0] - [lindex $here 0]) + abs([lindex $order 0 1] - [lindex $here 1])}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best [list $net $corner]
-                    set best_distance $distance
-                }
-            }
-        }
-        set order [dict get $ways {*}$best]
-        lappend sequence {*}$order
-        set here [lrange [lindex $order end] 0 1]
-        dict unset ways [lindex $best 0]
-    }
+    set units [lsort -integer -index 0 $units]
     set chains [expr {$last - $first + 1}]
-    set total [llength $sequence]
-    puts "scan order ($clock): [dict size $groups] clock nets"
+    set total [llength $units]
 
     for {set chain 0} {$chain < $chains} {incr chain} {
         set index [expr {$first + $chain}]
-        set ordered [lrange $sequence [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+        set strip [lrange $units [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+        set ordered {}
+        foreach unit $strip {
+            lassign $unit x y members
+            set row [expr {$y / $band}]
+            lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $members]
+        }
+        set ordered [lsort -integer -index 1 $ordered]
+        set ordered [lsort -integer -index 0 $ordered]
+
+        # with the scan output on the south edge too, the chain climbs its west half and comes
+        # down its east half
+        set out_box [lindex [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBoxes] 0]
+        if {[$out_box yMin] < [[$block getDieArea] yMax] / 2} {
+            set half [expr {[llength $strip] / 2}]
+            set west {}
+            set east {}
+            foreach unit [lsort -integer -index 0 $strip] {
+                lassign $unit x y members
+                set row [expr {$y / $band}]
+                if {[llength $west] < $half} {
+                    lappend west [list $row [expr {$row % 2 ? -$x : $x}] $members]
+                } else {
+                    lappend east [list [expr {-$row}] [expr {$row % 2 ? -$x : $x}] $members]
+                }
+            }
+            set ordered [concat \
+                [lsort -integer -index 0 [lsort -integer -index 1 $west]] \
+                [lsort -integer -index 0 [lsort -integer -index 1 $east]]]
+        }
 
         # scan input through a buffer at the pin
         set port [$block findBTerm "scan_in\[$index\]"]
