@@ -23,8 +23,6 @@ def statements(path, section):
                     yield current
                 return
             for token in line.split():
-                if token == "-" and not current:
-                    current = []
                 current.append(token)
                 if token == ";":
                     yield current
