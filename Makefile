@@ -90,7 +90,7 @@ $(B)/3_3_place.odb: $(B)/3_3_place.stamp
 	@grep -A12 "^placed timing" $(B)/3_3_place.log
 
 $(B)/4_1_cts.stamp: $(B)/3_3_place.odb FORCE
-	@$(STAMP) $@ $(B)/3_3_place.odb flow/clock_tree.tcl $(STAGE_COMMON) $(wildcard flow/clock_tree_$(LEVEL).tcl) \
+	@$(STAMP) $@ $(B)/3_3_place.odb flow/clock_tree.tcl flow/scan_reorder.tcl $(STAGE_COMMON) $(wildcard flow/clock_tree_$(LEVEL).tcl) \
 		CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_OPTIONS="$(CTS_OPTIONS)" GATE_SPAN=$(GATE_SPAN) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) PORT_CLOCK_PAD=$(PORT_CLOCK_PAD) \
 		PORT_CLOCK_PAD_LEAST=$(PORT_CLOCK_PAD_LEAST) HOLD_MARGIN=$(HOLD_MARGIN)
 

@@ -124,7 +124,8 @@ proc first_term {net want} {
     return NULL
 }
 
-# the level's own steps on the built tree
+# scan chains in the order of the tree, then the level's own steps
+source flow/scan_reorder.tcl
 if {[file exists flow/clock_tree_$::env(LEVEL).tcl]} {
     source flow/clock_tree_$::env(LEVEL).tcl
 }
