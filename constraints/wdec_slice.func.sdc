@@ -24,8 +24,13 @@ set_load 10 [all_outputs]
 # Registers in the south strip beside the slice drive these pins. The top keeps half the period for
 # clock to output and up to 350 um of load bus; the slice keeps the rest for its input muxes.
 set south [at_mean_arrival clk]
-set_input_delay {*}$south -max 340 [get_ports {rst_n load_* start start_port* cb_*}]
-set_input_delay {*}$south -min 0 [get_ports {rst_n load_* start start_port* cb_*}]
+set_input_delay {*}$south -max 340 [get_ports {rst_n load_valid load_beat start start_port*}]
+set_input_delay {*}$south -min 0 [get_ports {rst_n load_valid load_beat start start_port*}]
+# The top pads the load bus and the codebook word once, before they fan out to the six slices, so
+# that they arrive at least 40 ps after the slice's mean clock at FF. The padding costs about 70 ps
+# at SS, which the slice gives up from its share.
+set_input_delay {*}$south -max 410 [get_ports {load_data* cb_*}]
+set_input_delay {*}$south -min 40 [get_ports {load_data* cb_*}]
 
 # The stall copy register stands beside the pins, so its wire is short and the slice keeps
 # 70% for the buffer tree to every clock-gate enable, the early SRAM gate included.

@@ -27,5 +27,7 @@ set tester [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$tester -max 5000 $inputs
 set_input_delay {*}$tester -min 0 $inputs
+# the top's padding of the load bus and the codebook word holds in both modes
+set_input_delay {*}$tester -min 40 [get_ports {load_data* cb_*}]
 set_output_delay {*}$tester -max 5000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
