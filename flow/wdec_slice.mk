@@ -13,10 +13,11 @@ MACRO_HALO := 2.0
 
 # SRAM columns west to east, each south to north: lane and the side its pins face, or - for an
 # empty slot; empty keeps two columns of four along the core edges
-SRAM_COLUMNS ?=
+SRAM_COLUMNS ?= 0E,1E,2E/3W,4E,5E/6W,7W,-
 
-# placed over synthesized cell area, from the routed slice of release 1.0 (3,101.4 over 2,279.6 um2)
-PLACED_GROWTH := 1.36
+# placed over synthesized cell area, from the first routed three-column slice with its load bus
+# padded at the top (2,837 over 2,275 um2)
+PLACED_GROWTH := 1.25
 
 # placement
 PLACE_DENSITY := 0.60
