@@ -274,3 +274,61 @@ settled it.
      - low
      - The placed figure is given beside it, and the miss of the 56% target stays listed.
      - doc/plan.rst, section Placed cells
+
+Review of the area and power recovery plan
+------------------------------------------
+
+The plan for the second release, a smaller slice and fewer hold buffers, was reviewed against
+the requirements and the first release's layouts before any run. Each finding names the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A1
+     - The north strip looked too low for the crossbar, whose 768 wires across the middle do
+       not shrink with the slice.
+     - none
+     - Not a fault: the 33 um strip routed the same wires without overflow in the first
+       release, so the north strip keeps its height.
+     - global-route overflow of the new top (runs/area_recovery.rst)
+   * - A2
+     - A first draft put the hash in the south strip and the scale in the north strip, which
+       would have filled the strips past their area while the channels stayed nearly empty.
+     - high
+     - Each lane's logic stands in the channel beside its SRAM, and the middle column's SRAMs
+       face either channel, so each channel serves four lanes. Only the tile storage, the
+       window and the row register stay in the strips, and each region is sized from what it
+       holds.
+     - the three outline trials, with the placed utilization of every region and their
+       pictures (runs/slice_outline.rst)
+   * - A3
+     - An outline of 56% on synthesized cells cannot hold the placed slice, and the draft's
+       selection rule had no bound on placed density.
+     - high
+     - 56% on synthesized cells is out of reach within 1:2 and stays listed. The outline is
+       the smallest 1:2 die with 56% room for the placed cells in which no region exceeds the
+       placement density.
+     - the outline trials at placement and global route; ``make check-floorplan``
+   * - A4
+     - Hold padding at the slice boundary cannot vanish by balancing the clock trees: the top's
+       south flops lead the slice's registers by about 39 ps at FF while the levels balance at
+       SS, and a flat halving target would land the padding on the top.
+     - high
+     - Targets are split by cause. Register-to-register groups are fixed in the clock trees,
+       and the boundary padding moves to the top, before the six-way fan-out, with its setup
+       cost booked in the slice's input budget.
+     - hold-buffer breakdown of each level before and after, flat timing at SS and FF
+       (runs/area_recovery.rst)
+   * - A5
+     - The first release quoted its utilization on two bases.
+     - low
+     - One basis for both releases: standard-cell area over the core less the SRAMs and their
+       halos, for synthesized and for placed cells.
+     - ``make check-floorplan`` on both releases; doc/plan.rst, section Size
