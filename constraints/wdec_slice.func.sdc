@@ -26,9 +26,9 @@ set_load 10 [all_outputs]
 set south [at_mean_arrival clk]
 set_input_delay {*}$south -max 340 [get_ports {rst_n load_valid load_beat start start_port*}]
 set_input_delay {*}$south -min 0 [get_ports {rst_n load_valid load_beat start start_port*}]
-# The top pads the load bus and the codebook word once, before they fan out to the six slices, so
-# that they arrive at least 40 ps after the slice's mean clock at FF. The padding costs about 70 ps
-# at SS, which the slice gives up from its share.
+# The load bus and the codebook word cross up to 530 um of the top through repeaters, and any
+# padding they need is placed there once, before the six-way fan-out. They arrive at least 40 ps
+# after the slice's mean clock at FF, and the slice gives up 70 ps of its share at SS for it.
 set_input_delay {*}$south -max 410 [get_ports {load_data* cb_*}]
 set_input_delay {*}$south -min 40 [get_ports {load_data* cb_*}]
 
