@@ -40,6 +40,30 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# registers whose data input a net reaches through at most a few gates
+proc data_loads {net depth} {
+    set found {}
+    if {$net eq "NULL" || $depth == 0} {
+        return $found
+    }
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set cell [$term getInst]
+        if {[$cell findITerm SI] ne "NULL"} {
+            if {[[$term getMTerm] getName] eq "D"} {
+                lappend found $cell
+            }
+        } elseif {![[$cell getMaster] isSequential] && ![[$cell getMaster] isBlock]} {
+            foreach out [$cell getITerms] {
+                if {[$out isOutputSignal]} {
+                    lappend found {*}[data_loads [$out getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    lsort -unique $found
+}
+
 # key of the group that holds the flop nearest to a point
 proc nearest_group {here groups} {
     set best ""
@@ -61,7 +85,7 @@ proc nearest_group {here groups} {
 # paths share little of the tree, and its variation at FF would otherwise need padding. Deeper
 # down the nearest branch goes first, which keeps the chain short.
 proc visit {flops depth} {
-    global paths spot arrival here placed
+    global paths spot arrival here placed units
     set branches {}
     foreach flop $flops {
         set path [dict get $paths $flop]
@@ -95,8 +119,8 @@ proc visit {flops depth} {
         while {[dict size $left]} {
             set flop [nearest_group $here $left]
             dict unset left $flop
-            lappend placed $flop
-            set here [dict get $spot $flop]
+            lappend placed {*}[dict get $units $flop]
+            set here [dict get $spot [lindex [dict get $units $flop] end]]
         }
     }
 }
@@ -132,11 +156,30 @@ foreach record $records {
         error "scan chain $index: found [llength $order] flops from [[lindex $order 0] getName], the list has $count from $first"
     }
 
-    # flops between the ends in the order of the tree
-    set here [dict get $spot [lindex $order 0]]
-    set placed [list [lindex $order 0]]
-    visit [lrange $order 1 end-1] 0
-    lappend placed [lindex $order end]
+    # A flop whose data feeds only the next one in the chain stays just ahead of it, because a
+    # synchronizer's first stage must feed nothing but its second stage.
+    set units {}
+    set members {}
+    for {set at 0} {$at < [llength $order]} {incr at} {
+        set flop [lindex $order $at]
+        lappend members $flop
+        set next [lindex $order $at+1]
+        if {$next ne "" && [data_loads [[$flop findITerm QN] getNet] 3] eq [list $next]} continue
+        dict set units [lindex $members 0] $members
+        set members {}
+    }
+    set heads [dict keys $units]
+
+    # units between the two at the ends in the order of the tree
+    set here [dict get $spot [lindex [dict get $units [lindex $heads 0]] end]]
+    set placed [dict get $units [lindex $heads 0]]
+    if {[llength $heads] > 1} {
+        visit [lrange $heads 1 end-1] 0
+        lappend placed {*}[dict get $units [lindex $heads end]]
+    }
+    if {[llength $placed] != $count} {
+        error "scan chain $index: the reordered chain holds [llength $placed] flops, the list has $count"
+    }
 
     # restitch; a repair buffer left without loads goes
     for {set at 1} {$at < [llength $placed]} {incr at} {
