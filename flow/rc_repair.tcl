@@ -28,7 +28,26 @@ for {set round 1} {$round <= 2} {incr round} {
     timing_line "round $round, timing on the read-back parasitics"
     if {[worst_slack -max -corner ss] >= $margin && [worst_slack -min -corner ff] >= 0} break
 
+    # hold buffers on paths that miss setup on these parasitics come out, and hold repair puts
+    # back only what they need
+    set padding {}
+    foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $margin] {
+        foreach pin [[$path_end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} continue
+            set inst [sta::sta_to_db_inst $cell]
+            if {$inst ne "NULL" && [regexp {^hold[0-9]+$} [$inst getName]]} {
+                dict set padding [$inst getName] 1
+            }
+        }
+    }
+    puts "round $round, hold buffers on late paths: [dict size $padding]"
+
     global_route -start_incremental
+    if {[dict size $padding]} {
+        remove_buffers {*}[dict keys $padding]
+    }
     repair_setup_reachable 100 -setup_margin $margin -skip_pin_swap
     repair_missed_hold 0
     detailed_placement
