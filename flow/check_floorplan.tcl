@@ -278,7 +278,11 @@ foreach net [$block getNets] {
         foreach box [$swire getWires] {
             set layer [$box getTechLayer]
             if {$layer eq "NULL"} {
-                set layer [[$box getBlockVia] getTopLayer]
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set layer [$via getTopLayer]
             }
             if {[$layer getRoutingLevel] > [layer_level $top_supply_layer]} {
                 incr high_supply
