@@ -16,21 +16,32 @@ proc clock_path {inst} {
     return $path
 }
 
-# the flop whose scan input a net feeds, through buffers that repair may have put on the way
-proc next_scan_flop {net} {
-    foreach term [$net getITerms] {
-        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SI"} {
-            return [$term getInst]
+# the flop whose scan input a net feeds, through the buffers and inverter pairs that repair may
+# have put on the way
+proc next_scan_flop {net {inverted 0} {depth 0}} {
+    if {!$inverted} {
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SI"} {
+                return [$term getInst]
+            }
         }
+    }
+    if {$depth == 8} {
+        return NULL
     }
     foreach term [$net getITerms] {
         set cell [$term getInst]
-        if {[$term isInputSignal] && [string match BUF* [[$cell getMaster] getName]]
-            && ![string match scan_out_buffer_* [$cell getName]]} {
-            set found [next_scan_flop [[$cell findITerm Y] getNet]]
-            if {$found ne "NULL"} {
-                return $found
-            }
+        set master [[$cell getMaster] getName]
+        if {![$term isInputSignal] || [string match scan_out_buffer_* [$cell getName]]} continue
+        if {[string match BUF* $master]} {
+            set found [next_scan_flop [[$cell findITerm Y] getNet] $inverted [expr {$depth + 1}]]
+        } elseif {[string match INV* $master]} {
+            set found [next_scan_flop [[$cell findITerm Y] getNet] [expr {!$inverted}] [expr {$depth + 1}]]
+        } else {
+            continue
+        }
+        if {$found ne "NULL"} {
+            return $found
         }
     }
     return NULL
@@ -181,25 +192,34 @@ foreach record $records {
         error "scan chain $index: the reordered chain holds [llength $placed] flops, the list has $count"
     }
 
-    # restitch; a repair buffer left without loads goes
+    # restitch
     for {set at 1} {$at < [llength $placed]} {incr at} {
         set flop [lindex $placed $at]
         set feed [[[lindex $placed $at-1] findITerm QN] getNet]
         set input [$flop findITerm SI]
         if {[$input getNet] eq $feed} continue
-        lappend cut [$input getNet]
+        lappend cut [[$input getNet] getName]
         $input disconnect
         $input connect $feed
         incr moved
     }
 }
-foreach net [lsort -unique $cut] {
+# buffers and inverters left without loads go, back to the flop
+set cut [lsort -unique $cut]
+while {[llength $cut]} {
+    set net [$block findNet [lindex $cut 0]]
+    set cut [lrange $cut 1 end]
+    if {$net eq "NULL"} continue
     set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
     set driver [first_term $net output]
     if {[llength $loads] || [llength [$net getBTerms]] || $driver eq "NULL"} continue
     set cell [$driver getInst]
-    if {![string match BUF* [[$cell getMaster] getName]] || [string match scan_*_buffer_* [$cell getName]]} continue
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]] || [string match scan_*_buffer_* [$cell getName]]} continue
+    set feed [[$cell findITerm A] getNet]
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $net
+    if {$feed ne "NULL"} {
+        lappend cut [$feed getName]
+    }
 }
 puts "scan chains by clock leaf: $moved scan inputs moved"
