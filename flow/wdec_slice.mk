@@ -34,6 +34,13 @@ PORT_CLOCK_PAD :=
 PORT_CLOCK_PAD_LEAST :=
 HOLD_MARGIN := 5
 
+# repair on the routed database: hold padding off late paths, then SLVT back to LVT where setup
+# has room, from the most slack down
+ROUTE_ECO := flow/route_eco.tcl
+SETUP_MARGIN := 0
+SLVT_GOAL := 30
+SLVT_STEPS := 60 40 25 15
+
 # own checks of the routed level
 MAX_PORT_SKEW := 30
 LEAD_LEAST := 40
