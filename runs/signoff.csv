@@ -2,19 +2,19 @@ name,figure,value
 wdec,bench_first_row_latency_cycles,14
 wdec,bench_weights_per_cycle,96
 wdec,bench_weights_per_lane_cycle,2
-wdec,cell_area_um2,7672.68
-wdec,core_area_um2,142084
-wdec,die_area_um2,143893
+wdec,cell_area_um2,6676.47
+wdec,core_area_um2,129030
+wdec,die_area_um2,130754
 wdec,excepted_endpoints,372
 wdec,exceptions,14
-wdec,hold_slack_ns,0.00424
+wdec,hold_slack_ns,0.005093
 wdec,max_delays_ns,0.68
 wdec,period_ns,0.68
-wdec,power_mw,361.377
-wdec,setup_slack_ns,0.005306
-wdec,synth_cells,18324
+wdec,power_mw,354.973
+wdec,setup_slack_ns,0.002935
+wdec,synth_cells,18309
 wdec,timed_endpoints,38786
-wdec,wire_length_um,847691
+wdec,wire_length_um,838797
 wdec_eco2,bench_first_row_latency_cycles,14
 wdec_eco2,bench_weights_per_cycle,96
 wdec_eco2,bench_weights_per_lane_cycle,2
@@ -34,18 +34,18 @@ wdec_eco2,wire_length_um,849539
 wdec_slice,bench_first_row_latency_cycles,14
 wdec_slice,bench_weights_per_cycle,96
 wdec_slice,bench_weights_per_lane_cycle,2
-wdec_slice,cell_area_um2,3101.44
-wdec_slice,core_area_um2,7948.78
-wdec_slice,die_area_um2,14888
+wdec_slice,cell_area_um2,2849.62
+wdec_slice,core_area_um2,12499
+wdec_slice,die_area_um2,13017.2
 wdec_slice,excepted_endpoints,0
 wdec_slice,exceptions,2
-wdec_slice,hold_slack_ns,0.005876
+wdec_slice,hold_slack_ns,0.005978
 wdec_slice,period_ns,0.68
-wdec_slice,power_mw,56.1874
-wdec_slice,setup_slack_ns,0.014368
-wdec_slice,synth_cells,13648
+wdec_slice,power_mw,55.5514
+wdec_slice,setup_slack_ns,0.022613
+wdec_slice,synth_cells,13705
 wdec_slice,timed_endpoints,19000
-wdec_slice,wire_length_um,135772
+wdec_slice,wire_length_um,132108
 wdec_slice_eco1,bench_first_row_latency_cycles,14
 wdec_slice_eco1,bench_weights_per_cycle,96
 wdec_slice_eco1,bench_weights_per_lane_cycle,2

@@ -85,14 +85,14 @@ reason = "phase_reg_q and phase_bad_q load from the same address in the same cyc
 [frozen]
 start = "$build/wdec/6_final.def"
 keep = ["netlist", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["*overrun*", "u_cdc_status.data_q[2]*", "u_cdc_status.hold_q[2]*", "eco_*",
-    "u_ingress.lost_q*", "u_ingress.phase_q*", "u_ingress.ready_q*", "u_ingress.free_q*", "u_ingress.in_valid_q*", "scan_out_buffer_38", "output2014",
-    "_28720_", "_28725_", "_28727_", "_28729_", "_28730_", "_28733_", "_28735_",
-    "_19916_", "_19947_", "_19948_", "_28706_", "_28707_", "_28710_", "_28715_", "_28719_", "_28722_",
-    "_28724_", "_28957_", "_28959_", "_28960_", "_28961_", "_29075_", "_29076_", "_29093_", "_29094_",
-    "_29108_", "_29109_", "load_slew14753", "load_slew41069", "port_buffer_2099", "rebuffer54477",
-    "rebuffer54500", "rebuffer8904"]
-reason = "ECO 2 adds the overrun flag's flops (u_status.overrun_q, u_status.overrun_sent_q, u_ahb_slave.overrun_q and the status crossing's third bit) and the eco_* gates of the new transfer condition and ready threshold with their repair buffers; the ingress registers free_q, in_valid_q, lost_q, phase_q and ready_q, the base gates _28710_ and _28720_ to _28735_ and the hrdata[10] output buffer output2014 read the new gates; the three new main-clock flops enter chain 32 ahead of ready_q and the two new hclk flops end chain 38 ahead of scan_out_buffer_38; the 25 base cells from _19916_ to rebuffer8904 served only the old transfer condition and are removed"
+except = ["*overrun*", "u_cdc_status.data_q[2]*", "u_cdc_status.hold_q[2]*", "eco_*", "u_ingress.free_q*",
+    "u_ingress.in_valid_q*", "u_ingress.tail_q[2]*", "scan_out_buffer_38", "output2014",
+    "_19895_", "_19961_", "_19962_", "_19976_", "_19977_", "_19978_", "_19982_", "_25476_",
+    "_25477_", "_25478_", "_25480_", "_25481_", "_28723_", "_28724_", "_28725_", "_28726_",
+    "_28727_", "_28729_", "_28730_", "_28732_", "_28733_", "_28735_", "_28736_", "_29046_",
+    "_29047_", "_29064_", "_29065_", "_29066_", "_29079_", "_29080_", "hold39319", "hold39320",
+    "load_slew32151", "load_slew33375", "max_length31031", "rebuffer11889"]
+reason = "ECO 2 adds the overrun flag's flops (u_status.overrun_q, u_status.overrun_sent_q, u_ahb_slave.overrun_q and the status crossing's third bit) and the eco_* gates of the new transfer condition and ready threshold with their repair buffers; the ingress registers free_q, in_valid_q and tail_q[2], the hrdata[10] output buffer output2014 and the base gates _25481_, _28727_, _28729_, _28730_, _28732_, _28733_, _29046_, _29047_, _29079_ and _29080_ read the new gates; the two new hclk flops end chain 38 ahead of scan_out_buffer_38; the other listed base cells, from _19895_ to rebuffer11889, served only the old transfer condition and are removed"
 
 # scan_en high with every clock gate forced open; not a run of the design's bench, because on a
 # netlist scan_en shifts the chains
