@@ -180,11 +180,14 @@ domain, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
      - 175
      - the AHB slave and the fabric side of the crossings
 
-The order within a chain is set by placement. Each chain takes its share of the domain's flops
-in a strip from west to east and runs through it as a serpentine from south to north, or, with
-its scan output on the south edge as here, up the strip's west half and down its east half.
-The first stage of a synchronizer is always followed by its second stage. The chain lists
-(``scan_chains.tsv`` of each level's build) name every chain's first and last flop.
+Each chain takes its share of the domain's flops in a strip from west to east. After global
+placement it runs through the strip as a serpentine from south to north, or, with its scan
+output on the south edge as here, up the strip's west half and down its east half. Once the
+clock tree is built, the flops between a chain's two ends are ordered again by the tree,
+branch by branch, so that neighbours share a branch and shift paths need no hold padding. The
+first stage of a synchronizer is always followed by its second stage. The chain lists
+(``scan_chains.tsv`` of each level's build) name every chain's first and last flop and its
+length, which the reordering keeps.
 
 The scan flops (``SDFHx1``) give only an inverted output, so each flop inverts the data.
 A chain of odd length (chains 0 to 30 and 38) delivers the complement of what was shifted in,

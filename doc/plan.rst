@@ -402,14 +402,23 @@ The figures of this section are derived from the trial netlist in the section Si
 Slice
 -----
 
-The outline is a rectangle 1:2 (width to height). Eight SRAMs stand in two columns of four
-along the west and east core edges, flush with them, pins facing the center (the west column
-mirrored). The tile buffers and the rotating register sit at the south center. The hash,
-select, sign and scale logic of lanes 0 to 3 sits beside the west column and of lanes 4 to 7
-beside the east column, close to each SRAM's pins. The row register and its pins are at the
-north center. Every input pin is on the south edge and every output pin on the north edge.
-Signals use M1 to M6, and the supply pins are M6 straps. Standard-cell utilization is 56%
-(cell area over core area less SRAM area), because the logic is wire-bound.
+The outline is a rectangle 1:2 (width to height). Eight SRAMs stand in three columns of three,
+three and two. The west column stands flush with the west core edge with its pins facing east,
+and the short column flush with the east edge with its pins facing west. The middle column's
+SRAMs face either channel, so that each of the two channels serves four lanes: lanes 0 to 3 the
+west channel, lanes 4 to 7 the east one. Each lane's hash, address, select, sign and scale logic
+stands in the channel beside its SRAM's pins. The south strip holds the tile buffers and the
+rotating register, and the north strip the row register, under its pins. The empty slot above
+the short column takes logic of the east lanes. Every input pin is on the south edge and every
+output pin on the north edge. Signals use M1 to M6, and the supply pins are M6 straps.
+
+The floorplan script sizes the regions from the synthesized netlist. Standard-cell utilization
+is the cell area over the core less the SRAMs and their halos, which no cell may enter. The die
+is the smallest 1:2 outline with room for the placed cells at 56% in which each strip holds its
+own cells at the placement density of 0.60. The placed cells are the synthesized ones times 1.25,
+as measured on a routed slice of this arrangement. The strips set the die: the south strip holds
+the 1,536 flops of the tile storage and the rotating register, so the slice is 80.6 x 161.5 um and
+its placed utilization is about 50%. Three arrangements were tried (runs/slice_outline.rst).
 
 Top
 ---

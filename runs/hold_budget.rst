@@ -10,7 +10,12 @@ Where the hold buffers are
 --------------------------
 
 Each hold buffer of the release build (b61b9bd) was traced back through the chain it belongs to,
-to the first driver that is not a hold buffer:
+to the first driver that is not a hold buffer. A later trace with ``flow/hold_groups.py``, which
+also names the pin that each chain ends on, found that the register-to-register buffers of the
+tile buffer, the window and ``u_ingress`` all end on scan inputs: they pad shift paths between
+neighbours in a scan chain that hang on different clock gates, not copies to the window or the
+codebook input as the table below first read them. Release 1.1 removes them by ordering the
+chains on the built tree (runs/area_recovery.rst).
 
 =====================================  ========  =============================================
 Driver                                 buffers   where
