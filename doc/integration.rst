@@ -225,13 +225,13 @@ in the slice and 2.21% (VDD) and 2.07% (VSS) at the top. The workload's power at
 Slice placement rules
 =====================
 
-The slice abstract (``wdec_slice.lef``) is 86.292 x 172.530 um. Every input pin is on its
+The slice abstract (``wdec_slice.lef``) is 80.622 x 161.460 um (86.292 x 172.530 um in release 1.0). Every input pin is on its
 south edge and every output pin on its north edge, all on M5. It uses M1 to M6 inside, and its
 supply pins are M6 straps. An instance may be placed N or FN (mirrored about the vertical
 axis) and in no other orientation, because the inputs must face the south strip and the rows
 the crossbar. The abstract states no SYMMETRY, so a placer must be allowed FN explicitly.
 
-In ``wdec`` the six instances stand N in one row at a pitch of 96.3 um, with channels of 10.0 um
+In ``wdec`` the six instances stand N in one row at a pitch of 90.7 um, with channels of 10.1 um
 (at most 12 um) and halos of 2 um east and west and 3 um north and south. The top's M7 straps
 join the slices' M6 pins to the M8 mesh.
 
@@ -339,7 +339,8 @@ What the views leave out
 Open items
 ==========
 
-These stand open at release 1.0 (commit 546a8ad), in both revisions:
+These stand open at release 1.0 (commit 546a8ad), in both revisions. The layouts that follow it on
+the main branch, for release 1.1, have the open items that the README lists:
 
 - **Slice utilization.** The slice's standard-cell utilization is about 26% against the 56%
   target, because the two columns of four SRAMs set the 1:2 outline (signoff/pending).

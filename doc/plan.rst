@@ -494,64 +494,67 @@ for the block before clock trees and repair, with 48 SRAMs.
 
 The smaller logic changes the slice's floorplan. At 56% standard-cell utilization the slice's
 core would be about 69 x 137 um, and the SRAMs alone would cover 60% of it. A column of four
-SRAMs needs about 170 um, so the 1:2 outline is set by the SRAM columns instead, at 86.3 x
-172.5 um, and the standard-cell utilization is about 26%. No arrangement of eight SRAMs with
-their pins reachable fits the smaller outline. The 56% target is listed as open.
+SRAMs needs about 170 um, so the first release's two columns of four set the 1:2 outline at
+86.3 x 172.5 um. The second release stands the SRAMs in three columns of three, three and two
+(section Floorplan) at 80.6 x 161.5 um. Even so the 56% target stays open: on synthesized
+cells no 1:2 outline reaches it, because 56% of them leaves too little room for the placed
+cells, and on placed cells the south strip sets the die (runs/slice_outline.rst).
 
-The top's outline follows from the slices and the strips: six slices at a pitch of 96.3 um
-(channels of 10.0 um), a west column of 25 um, a south strip of 32 um and a north strip of 33
-um give 600.2 x 239.8 um, an aspect ratio of 2.50:1.
+The top's outline follows from the slices and the strips: six slices at a pitch of 90.7 um
+(channels of 10.1 um), a south strip of 32 um and a north strip of 33 um, and a west column
+widened from 25 to 30.3 um so that the block reaches 2.5:1, give 571.8 x 228.7 um.
 
 Placed cells
 ------------
 
 The routed levels hold more cells than synthesis gives them: clock trees, hold buffers,
 repeaters on long wires, buffers at the ports, and well taps, which sign-off does not count as
-placed cells. The counts below are from ``flow/cell_breakdown.py`` on the routed build of commit
-94a31e7.
+placed cells. The counts below are from ``flow/cell_breakdown.py`` on the routed builds of the
+first release (546a8ad) and of commit 053325d.
 
 .. list-table::
    :header-rows: 1
 
    * - kind
-     - slice
-     - top, slices excluded
+     - slice 1.0
+     - slice 1.1
+     - top 1.0, slices excluded
+     - top 1.1, slices excluded
    * - flip-flops
      - 4,285
+     - 4,285
+     - 7,402
      - 7,402
    * - clock gates
      - 79
+     - 79
      - 156
-   * - clock tree buffers
-     - 377
-     - 416
+     - 156
    * - hold buffers
      - 3,145
+     - 139
      - 7,119
+     - 2,587
    * - repeaters
      - 675
+     - 1,248
      - 22,703
-   * - port buffers
-     - 727
-     - 1,448
-   * - other logic
-     - 9,453
-     - 11,120
+     - 20,814
    * - placed cells
      - 18,741
+     - 16,293
      - 50,364
-   * - taps, not counted
-     - 1,578
-     - 12,257
+     - 44,619
 
-Repeaters are 45% of the top's cells, because the crossbar's 1,536 wires, the load bus and the
-codebook word cross up to 550 um in one cycle. Where the hold buffers come from, and why the
-slice's inputs keep their minimum input delay of 0 ps, is recorded in runs/hold_budget.rst.
+Repeaters are nearly half of the top's cells, because the crossbar's 1,536 wires, the load bus
+and the codebook word cross up to 530 um in one cycle. Where the hold buffers came from, and
+how the second release removed most of them, is recorded in runs/hold_budget.rst and
+runs/area_recovery.rst.
 
-The slice's standard-cell utilization is about 26% as synthesized cells over the core less the
-SRAMs, and 39% as sign-off measures the placed slice (cell area 3,101 um2 over a core area of
-7,949 um2, whole sign-off of the slice on a clean build of bf035a0). Both stay below the 56% target
-for the geometric reason above, under the locked outline of 86.3 x 172.5 um.
+Standard-cell utilization is given on one basis for both releases: cell area over the core less
+the SRAMs and their halos, taps not counted. The first release's slice holds 28.7% as
+synthesized and 39.0% as placed (7,954.9 um2 free), the second's 40.1% and 50.2%
+(5,672.9 um2 free). Both stay below 56%, and the misses stand in signoff/pending.
 
 Performance
 ===========

@@ -16,82 +16,92 @@ layouts.
 
 ![top placement by unit](doc/images/wdec.png)
 
-The routed top (600.2 x 239.8 um) by unit: six slices in a row, the crossbar along the north
-edge (green), ingress and tile buffer (blue) and dispatch and load bus (orange) along the south
-edge, and the AHB slave and crossings in the west column (red). doc/images/ also holds the
-slice by lane, both clock trees and both global-route congestion maps (`make pictures`). The
-pictures come from the base build of 94a31e7, whose layouts are the released base revision (no
-flow input has changed since). The ECO revision moves no cell and adds 33 cells a slice and 57
-at the top, too few to show at this scale.
+The routed top of the second release's layouts (571.8 x 228.7 um) by unit: six slices in a
+row, the crossbar along the north edge (green), ingress and tile buffer (blue) and dispatch and
+load bus (orange) along the south edge, and the AHB slave and crossings in the west column
+(red). doc/images/ also holds the slice by lane, both clock trees and both global-route
+congestion maps (`make pictures`, from the build of 053325d), and doc/images/outline/ the three
+slice outline trials.
+
+## Releases
+
+**Release 1.0 is commit 546a8ad.** It is signed off at both levels in both revisions
+(runs/release_1_0.rst). It is rebuilt from its commit: `git checkout 546a8ad`, then
+`make signoff-all` and `make release` on an empty build folder, as runs/release_1_0.rst
+describes.
+
+**Release 1.1 is not released.** The main branch holds its layouts: a smaller slice with three
+SRAM columns (runs/slice_outline.rst) and a top laid out again on it, with the hold padding
+removed at its causes (runs/area_recovery.rst). The RTL and the testbench are those of 1.0.
+The slice signs off (SIGNOFF PASS); the top does not yet, because its static IR drop is 2.60%
+against 2.5% and the sign-off deck found ten M4 spacing markers inside a slice. Neither
+`make signoff-all` in one piece nor `make release` has run on it, and the ECO 2 top has not had
+its whole sign-off.
 
 ## Targets and results
 
-**Release 1.0 is commit 546a8ad.**
+The 1.1 figures come from the build of commit 053325d (THREADS=8, one build folder that started
+empty), and its sign-off runs with `--record` (runs/signoff.csv); the own scripts ran on the
+same build. The 1.0 figures are the release runs of 546a8ad.
 
-- At that commit, `make release` ran the four sign-off configurations with `--release`: the
-  slice and the top in the base revision, and the ECO 1 slice and the ECO 2 top in the ECO
-  revision. All four gave SIGNOFF PASS, with nothing open under the release bars (21:49 to 00:12 UTC, one run at a time).
-- All of them ran on one clean clone: a build folder that started empty, THREADS=8.
-- runs/release_1_0.rst says which run made each figure. runs/signoff.csv holds the recorded
-  figures; the release runs compare against them.
-- runs/runs.csv is the table of runs.
-
-| target | limit | slice | top | ECO 1 slice | ECO 2 top | run |
+| target | limit | slice 1.0 | slice 1.1 | top 1.0 | top 1.1 | run (1.1) |
 |---|---|---|---|---|---|---|
 | throughput | 2 weights per lane and cycle | 2.000 | 2.000 | 2.000 | 2.000 | sign-off bench check |
 | first-row latency | at most 16 cycles | 14 | 14 | 14 | 14 | sign-off bench check |
-| setup at SS, func: WNS / TNS | no negative slack | +14.4 ps / 0 | +5.3 ps / 0 | +13.2 ps / 0 | +4.9 ps / 0 | release runs |
-| setup at SS, shift | no negative slack | +4.617 ns | +274.1 ps | +4.615 ns | +269.0 ps | release runs |
-| hold at FF, func and shift | no negative slack | +5.9 ps | +4.2 ps | +5.9 ps | +4.2 ps | release runs |
-| flat timing: func setup at SS, hold at FF | no negative slack | | +5.4 ps, +4.2 ps | | +4.9 ps, +4.2 ps | own script `make flat-timing`, `eco2-checks` |
-| static IR drop | 0.5% slice, 2.5% top | 0.20% | 2.21% VDD, 2.07% VSS | 0.20% | 2.21% VDD, 2.07% VSS | release runs |
-| power at TT, workload | | 56.2 mW | 361.4 mW with six slices | 56.2 mW | 361.7 mW with six ECO 1 slices | release runs |
-| DRC: router; deck beyond stock classes | none | 0; 0 | 0; 0 | 0; 0 | 0; 0 | release runs (deck on sampled windows) |
-| SLVT share | at most 32% | 26.4% | 27.7% | 26.3% | 27.6% | own script `make slvt-share` |
-| clock skew at SS; port registers from the mean | 30 ps | 14.3 ps; 8.5 ps | 30.8 ps; 19.4 ps | 14.4 ps; 8.2 ps | 31.0 ps; 19.4 ps | own script `make clock-report`; release runs |
-| scan shift, every chain | passes | 5 chains | 39 chains | 5 chains | 39 chains | own script `make scan-shift` |
+| setup at SS, func: WNS / TNS | no negative slack | +14.4 ps / 0 | +22.6 ps / 0 | +5.3 ps / 0 | +2.9 ps / 0 | sign-off |
+| setup at SS, shift | no negative slack | +4.617 ns | +4.601 ns | +274.1 ps | +117.9 ps | sign-off |
+| hold at FF, func and shift | no negative slack | +5.9 ps | +6.0 ps | +4.2 ps | +5.1 ps | sign-off |
+| flat timing: func setup at SS, hold at FF | no negative slack | | | +5.4 ps, +4.2 ps | +1.1 ps, +5.1 ps | own script `make flat-timing` |
+| static IR drop | 0.5% slice, 2.5% top | 0.20% | 0.21% VDD, 0.15% VSS | 2.21% VDD, 2.07% VSS | **2.60% VDD, 2.55% VSS (open)** | sign-off |
+| power at TT, workload | lower than 1.0 | 56.19 mW | 55.55 mW | 361.38 mW | 354.97 mW | sign-off |
+| DRC: router; deck beyond stock classes | none | 0; 0 | 0; 0 | 0; 0 | 0; **10 M4.S.2 (open)** | sign-off (deck on sampled windows) |
+| SLVT share | at most 32% | 26.4% | 26.6% | 27.7% | 18.4% | own script `make slvt-share` |
+| clock skew at SS | reported | 14.3 ps | 17.1 ps | 30.8 ps | 25.6 ps | own script `make clock-report` |
+| port registers from the mean at SS | at most 30 ps | 8.5 ps | 8.0 ps | 19.4 ps | 16.4 ps | own script `make clock-report` |
+| own registers against the slices' at SS | at most 30 ps | | | passed | **+30.7 ps (open)** | own script `make clock-report` |
+| scan shift, every chain | passes | 5 chains | 5 chains | 39 chains | 39 chains | own script `make scan-shift` |
 | four-state reset, every order | no control output unknown | passes | passes | passes | passes | own script `make reset-x` |
-| equivalence | proved | proved | proved | to ECO RTL, and to the base outside the change | same | `make equivalence`, `eco-equivalence`, `eco-base-equivalence` |
-| ECO cells added / moved / removed | at most 150 added or moved a level | | | 33 / 0 / 0 | 57 / 0 / 25 | `make eco-count`; sign-off frozen check |
-| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | release runs |
-| mutants, general and control | 85%, 70% | 100%, 90% | 93.3%, 95% | 100%, 90% | 93.3%, 95% | release runs |
-| standard-cell utilization | 56% | 26% synthesized, 39% placed (open) | | same | | floorplan; doc/plan.rst, section Placed cells |
-| cells | planned 14,000 and 18,000 | 13,648 synthesized, 18,741 placed | 18,324 own synthesized, 50,364 placed | 13,611, 18,774 | 18,343, 50,396 | doc/plan.rst, section Size |
-| die area | 14,950 and 146,000 um2 | 14,888 um2 | 143,893 um2 | same | same | sign-off goals |
-| sign-off verdict, with --release | SIGNOFF PASS | PASS | PASS | PASS | PASS | runs/release_1_0.rst |
+| equivalence | proved | proved | proved | proved | proved | `make equivalence` |
+| ECO cells added / moved / removed | at most 150 added or moved a level | 33 / 0 / 0 | 34 / 0 / 0 | 57 / 0 / 25 | 56 / 0 / 26 | `make eco-count` (ECO 1 slice, ECO 2 top) |
+| ECO equivalence, to the ECO RTL and to the base outside the change | proved | proved | proved | proved | proved | `make eco-equivalence eco-base-equivalence` |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
+| mutants, general and control (own bench) | 85%, 70% | 100%, 90% | 100%, 95% | 93.3%, 95% | 93.3%, 95% | sign-off |
+| utilization, synthesized / placed (core less SRAMs and halos) | 56% | 28.7% / 39.0% | 40.1% / 50.2% (open) | | | `make check-floorplan` |
+| placed cells | | 18,741 | 16,293 | 50,364 | 44,619 | sign-off |
+| hold buffers | | 3,145 | 139 | 7,119 | 2,587 | `flow/cell_breakdown.py` |
+| repeaters | | 675 | 1,248 | 22,703 | 20,814 | `flow/cell_breakdown.py` |
+| die area | 14,950 and 146,000 um2 | 14,888 um2 | 13,017 um2 | 143,893 um2 | 130,754 um2 | sign-off goals |
+| sign-off verdict | SIGNOFF PASS | PASS (release) | PASS | PASS (release) | FAIL: ir, drc | sign-off |
 
-The ECO revision was made by scripts on the base's routed layouts. Placement, clock trees,
-pins and the netlist outside each change are unchanged, as sign-off's frozen check confirms at
-both ECO levels. A new flop's scan enable joins the nearest branch of the enable tree. The ECO
-stage first joined it to the branch of its neighbour in the chain, which broke the slew limit
-at two ECO 2 flops (0.361 ns against 0.32); the change is in 8ef4535.
+The block's hold buffers, six slices counted, fall from 25,989 to 3,421, and its placed cells
+from 162,810 to 142,377. Register-to-register padding falls to 6.9% of 1.0's in the slice and
+5.1% at the top (runs/area_recovery.rst). The 1.0 utilization is restated on the basis above;
+1.0's documents gave 26% on synthesized cells over the core less the SRAMs alone.
 
-The top is repaired on the parasitics that sign-off reads: OpenROAD's extraction with the
-kit's rules and via resistances (runs/top_rc_correlation.rst). Flat timing agrees with sign-off
-within 8 ps for setup and 1 ps for hold (runs/flat_timing_correlation.rst). The slice's inputs
-keep a minimum input delay of 0 ps, which is what the top's drivers give at FF
-(runs/hold_budget.rst).
+The slice's 1.1 utilization stays below 56%: its south strip, which holds the tile storage and
+the rotating register at the placement density, sets the die. Of three three-column outlines the
+smallest put 60.2% into that strip and was not kept (runs/slice_outline.rst).
 
-What the runs leave unchecked or open:
+What stays open or unchecked for 1.1:
 
-- **Slice utilization.** The slice's standard-cell utilization is 26% (39% as placed) against
-  56%, in both revisions, because the two columns of four SRAMs set the 1:2 outline. It is
-  listed in signoff/pending; that row is the project's own and no sign-off check judges it.
-- **Deck windows.** The deck reads a sample of windows.
-  - At the slice, eight further draws read 95 of its 162 windows, with no marker beyond the
-    stock classes. 67 stay unread, 53 of them over the SRAMs.
-  - The top's 1,440 windows were read only in the sign-off's own draws (runs/deck_windows.rst).
-- **Closure sensitivity.** The top's closure is sensitive to small changes at its inputs.
-  - Slice views that differed by under 2 ps sent its repair from -9 to -176 ps at global route.
-  - A 10 ps input budget for the slice cost it 95 ps.
-  - The slice's views therefore stay on the flow's own extraction.
-- **Mutants.** Survivors are listed in runs/mutants.rst, and one more is caught only by
-  `make crossing-checks`.
-- **SRAM views.** The SRAM has typical timing views only, so paths through it and its power are
-  estimates.
-- **signoff-all.** `make signoff-all` was not run in one piece at the release commit. Its parts
-  ran at 7286b7a and 546a8ad, and the base records at bf035a0 (runs/release_1_0.rst says which
-  ran where).
+- **Top IR drop.** 2.60% VDD and 2.55% VSS against 2.5%, worst at the middle of slices 0 and 4,
+  halfway between bump rows. The smaller die holds the same power under 96 bumps; the bump plan
+  and the top's mesh were not changed for it.
+- **Deck markers.** Ten M4 spacing markers inside slice 4, where a VSS strap of the slice's
+  new 1.35 um M5 grid stands over the east edge of a middle-column SRAM. The slice's own
+  sign-off read other windows and passed. The strap pitch was halved to bring the slice's IR
+  drop from 0.62% to 0.21%.
+- **Clock balance.** The top's own registers sit 30.7 ps after the slices' registers at SS
+  (limit 30 ps); paths into and out of the slices both keep about 3 ps, so neither side can move
+  without a new tree.
+- **Top closure.** The top's setup margin is 2.9 ps at SS, and the same flow gave between -1.9
+  and +3.4 ps on slice views that differed only in scan order.
+- **Not run for 1.1:** whole sign-off of the ECO 1 slice and ECO 2 top, `make signoff-all` in one
+  piece, `make release`, `make handoff`, and the excerpts of 1.1's reports.
+- **Carried from 1.0:** the deck reads sampled windows; the SRAM has typical views only, so paths
+  through it and its power are estimates; mutant survivors are listed in runs/mutants.rst.
+
+These items stand in signoff/pending with their figures.
 
 ## RTL freeze and ECOs
 
@@ -119,8 +129,9 @@ It runs the model's unit tests, the sign-off's design and testbench checks at bo
 crossing assertions over every testbench run, each ECO revision's testbench on its RTL and the
 extra testbenches, the mutants and line and branch coverage at both levels, the flow through
 detailed routing and the routed repairs at both levels (the slice's views for the top), the
-sign-off's early checks on each placed design, the floorplan and scan check with its deliberate
-bad case, the slack and router-marker check against signoff/pending, the equivalence of each
+sign-off's early checks on each placed design, the floorplan and scan check on each routed
+design with its deliberate bad cases (a turned macro, and at the slice a utilization miss that
+the pending list does not name), the slack and router-marker check against signoff/pending, the equivalence of each
 level's routed netlist to its RTL, and both ECOs on the routed bases with their cell counts and
 equivalence proofs.
 
@@ -147,8 +158,11 @@ then `make signoff LEVEL=wdec`, does one level's build and sign-off. `make hando
 hand-off views of both revisions, with a checksum manifest.
 
 Other targets, each for `LEVEL=wdec_slice` (first) or `LEVEL=wdec`: `synth`, `floorplan`,
-`place`, `cts`, `grt`, `route`, `final`, `gds`, `abstract`, `early`, `check-floorplan`, and
-`make pictures` for the layout pictures.
+`place`, `cts`, `grt`, `route`, `final`, `gds`, `abstract`, `early`, `check-floorplan`,
+`regions` (placed utilization of each strip, channel and slot of a stage, `REGION_STAGE`) and
+`stage-pictures` (placement and congestion of a stage, `PICTURE_STAGE`), and `make pictures` for
+the layout pictures. `SRAM_COLUMNS` chooses the slice's SRAM arrangement
+(flow/wdec_slice.mk).
 
 ## Tools needed
 
