@@ -73,7 +73,9 @@ north strip, global route            (none)          50.6%           35.4%      
 ===================================  ==============  ==============  ==============  ==============
 
 1.0 is the first release's slice built again at commit c49bd54 (THREADS=4). The placed and
-routed cell counts and the 3,145 routed hold buffers match its release build.
+routed cell counts and the 3,145 routed hold buffers match its release build. The build of A at
+commit 053325d, after later changes to the scan reorder, the slice's M5 straps and its routed
+repair, gives the same outline with 50.2% placed utilization and its south strip at 56.5%.
 
 Choice
 ------
