@@ -49,15 +49,15 @@ wdec_slice,wire_length_um,132108
 wdec_slice_eco1,bench_first_row_latency_cycles,14
 wdec_slice_eco1,bench_weights_per_cycle,96
 wdec_slice_eco1,bench_weights_per_lane_cycle,2
-wdec_slice_eco1,cell_area_um2,3106.65
-wdec_slice_eco1,core_area_um2,7948.78
-wdec_slice_eco1,die_area_um2,14888
+wdec_slice_eco1,cell_area_um2,2854.98
+wdec_slice_eco1,core_area_um2,12499
+wdec_slice_eco1,die_area_um2,13017.2
 wdec_slice_eco1,excepted_endpoints,0
 wdec_slice_eco1,exceptions,2
-wdec_slice_eco1,hold_slack_ns,0.00585
+wdec_slice_eco1,hold_slack_ns,0.005992
 wdec_slice_eco1,period_ns,0.68
-wdec_slice_eco1,power_mw,56.1992
-wdec_slice_eco1,setup_slack_ns,0.013219
-wdec_slice_eco1,synth_cells,13611
+wdec_slice_eco1,power_mw,55.5659
+wdec_slice_eco1,setup_slack_ns,0.02239
+wdec_slice_eco1,synth_cells,13687
 wdec_slice_eco1,timed_endpoints,19032
-wdec_slice_eco1,wire_length_um,136110
+wdec_slice_eco1,wire_length_um,132483

@@ -30,9 +30,15 @@ modes = ["func"]
 input_pct = [0.0, 65.0]
 
 [[timing.port]]
-name = ["rst_n", "load_*", "start*", "cb_*", "scan_in*"]
+name = ["rst_n", "load_valid", "load_beat", "start*", "scan_in*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
+
+# the load bus and the codebook word are padded once at the top, before they fan out to the slices
+[[timing.port]]
+name = ["load_data*", "cb_*"]
+modes = ["func"]
+input_pct = [5.9, 60.29]
 
 [[timing.port]]
 name = ["row_*"]
@@ -47,8 +53,17 @@ output_pct = [0.0, 50.0]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["rst_n", "load_valid", "load_beat", "start*", "stall", "scan_en", "scan_in*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["load_data*", "cb_*"]
+modes = ["shift"]
+input_pct = [0.41, 50.0]
 
 [[timing.port]]
 name = ["*"]
