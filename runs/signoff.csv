@@ -18,19 +18,19 @@ wdec,wire_length_um,838797
 wdec_eco2,bench_first_row_latency_cycles,14
 wdec_eco2,bench_weights_per_cycle,96
 wdec_eco2,bench_weights_per_lane_cycle,2
-wdec_eco2,cell_area_um2,7676.4
-wdec_eco2,core_area_um2,142084
-wdec_eco2,die_area_um2,143893
+wdec_eco2,cell_area_um2,6679.87
+wdec_eco2,core_area_um2,129030
+wdec_eco2,die_area_um2,130754
 wdec_eco2,excepted_endpoints,376
 wdec_eco2,exceptions,14
-wdec_eco2,hold_slack_ns,0.00424
+wdec_eco2,hold_slack_ns,0.005093
 wdec_eco2,max_delays_ns,0.68
 wdec_eco2,period_ns,0.68
-wdec_eco2,power_mw,361.684
-wdec_eco2,setup_slack_ns,0.004949
-wdec_eco2,synth_cells,18343
+wdec_eco2,power_mw,355.274
+wdec_eco2,setup_slack_ns,0.002283
+wdec_eco2,synth_cells,18341
 wdec_eco2,timed_endpoints,38806
-wdec_eco2,wire_length_um,849539
+wdec_eco2,wire_length_um,840236
 wdec_slice,bench_first_row_latency_cycles,14
 wdec_slice,bench_weights_per_cycle,96
 wdec_slice,bench_weights_per_lane_cycle,2

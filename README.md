@@ -33,10 +33,11 @@ describes.
 **Release 1.1 is not released.** The main branch holds its layouts: a smaller slice with three
 SRAM columns (runs/slice_outline.rst) and a top laid out again on it, with the hold padding
 removed at its causes (runs/area_recovery.rst). The RTL and the testbench are those of 1.0.
-The slice signs off (SIGNOFF PASS); the top does not yet, because its static IR drop is 2.60%
-against 2.5% and the sign-off deck found ten M4 spacing markers inside a slice. Neither
-`make signoff-all` in one piece nor `make release` has run on it, and the ECO 2 top has not had
-its whole sign-off.
+The slice and the ECO 1 slice sign off (SIGNOFF PASS); the top and the ECO 2 top do not yet,
+because their static IR drop is 2.60% against 2.5% and the sign-off deck found ten M4 spacing
+markers inside a slice, and the ECO 2 top also breaks the slew limit on a new scan net and
+leaves `wb_valid` without its port buffer. Neither `make signoff-all` in one piece nor
+`make release` has run on it.
 
 ## Targets and results
 
@@ -72,6 +73,7 @@ same build. The 1.0 figures are the release runs of 546a8ad.
 | repeaters | | 675 | 1,248 | 22,703 | 20,814 | `flow/cell_breakdown.py` |
 | die area | 14,950 and 146,000 um2 | 14,888 um2 | 13,017 um2 | 143,893 um2 | 130,754 um2 | sign-off goals |
 | sign-off verdict | SIGNOFF PASS | PASS (release) | PASS | PASS (release) | FAIL: ir, drc | sign-off |
+| ECO revision verdict | SIGNOFF PASS | PASS (release) | ECO 1 slice PASS | PASS (release) | ECO 2 top FAIL: ir, drc, electrical | sign-off with `--record` |
 
 The block's hold buffers, six slices counted, fall from 25,989 to 3,421, and its placed cells
 from 162,810 to 142,377. Register-to-register padding falls to 6.9% of 1.0's in the slice and
@@ -96,8 +98,12 @@ What stays open or unchecked for 1.1:
   without a new tree.
 - **Top closure.** The top's setup margin is 2.9 ps at SS, and the same flow gave between -1.9
   and +3.4 ps on slice views that differed only in scan order.
-- **Not run for 1.1:** whole sign-off of the ECO 1 slice and ECO 2 top, `make signoff-all` in one
-  piece, `make release`, `make handoff`, and the excerpts of 1.1's reports.
+- **ECO 2 stage on the new base.** The new hclk flop `u_cdc_status.hold_q[2]` joins chain 38
+  through a scan net with 0.401 ns of slew (limit 0.32), and new gates read `wb_valid` without
+  its port buffer. The ECO 2 top otherwise keeps +2.3 ps setup at SS and +5.1 ps hold at FF,
+  and its frozen check passes.
+- **Not run for 1.1:** `make signoff-all` in one piece, `make release`, `make handoff`, and the
+  excerpts of 1.1's reports.
 - **Carried from 1.0:** the deck reads sampled windows; the SRAM has typical views only, so paths
   through it and its power are estimates; mutant survivors are listed in runs/mutants.rst.
 
@@ -124,6 +130,9 @@ specification of both is in doc/plan.rst (section ECO revisions) and doc/interfa
 The test command, which CI runs, is
 
     make ci
+
+On a clean clone of the 1.1 layouts it took 20.4 min (commit df07787) and 25.9 min (commit
+ef86de6, beside a sign-off run), against an aim of 30.
 
 It runs the model's unit tests, the sign-off's design and testbench checks at both levels, the
 crossing assertions over every testbench run, each ECO revision's testbench on its RTL and the
