@@ -61,3 +61,15 @@ wdec_slice_eco1,release-1,ECO stage,13.2,0,20.6,5.3,,0,
 wdec_slice_eco1,release-1,sign-off,13.2,0,20.5,5.9,0,0,
 wdec_eco2,release-1,ECO stage,5.0,0,12.8,1.5,,0,
 wdec_eco2,release-1,sign-off,4.9,0,12.9,4.2,0,0,
+wdec_slice,outline-A1,global route,11.9,0,5.5,5.3,0,,12891
+wdec_slice,outline-B1,global route,14.2,0,17.4,5.2,0,,12804
+wdec_slice,outline-C1,global route,10.7,0,7.3,5.3,0,,12891
+wdec_slice,outline-A,global route,17.0,0,21.6,5.6,0,,13017
+wdec_slice,outline-B,global route,19.8,0,14.7,5.2,0,,13017
+wdec_slice,outline-C,global route,3.1,0,12.8,5.2,0,,12757
+wdec_slice,release-1.1-build,final,21.5,0,17.6,6.0,0,0,13017
+wdec,release-1.1-build,final,2.4,0,17.0,4.9,0,0,130754
+wdec_slice,release-1.1-build,sign-off,22.6,0,15.6,6.0,0,0,13017
+wdec,release-1.1-build,sign-off,2.9,0,16.9,5.1,0,10,130754
+wdec_slice_eco1,release-1.1-build,sign-off,22.4,0,,6.0,0,0,13017
+wdec_eco2,release-1.1-build,sign-off,2.3,0,,5.1,0,10,130754
