@@ -54,7 +54,7 @@ $(B)/6_1_eco.odb: $(B)/6_1_eco.stamp
 	ln -sf $(abspath $(ECO_BASE))/6_final.odb $(B)/6_0_base.odb
 	EDITS=$(B)/eco.edits BASE_CHAINS=$(ECO_BASE)/scan_chains.tsv ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(PNR) -log $(B)/6_1_eco.log flow/eco_apply.tcl > /dev/null
-	@grep "^eco edits\|^inputs joined\|^nets to route\|^router markers\|^antenna violations\|^wiring faults\|cells added by the repair" $(B)/6_1_eco.log
+	@grep "^eco edits\|^port buffer\|^inputs joined\|^nets to route\|^router markers\|^antenna violations\|^wiring faults\|cells added by the repair" $(B)/6_1_eco.log
 	@grep -A2 "^round\|^eco timing" $(B)/6_1_eco.log
 
 # cells added, removed, moved or changed in master against the base layout

@@ -241,6 +241,17 @@ proc nearest_pin {net here} {
     return $best
 }
 
+# An input port meets logic only through its port buffer, so a new input never stays on the port's
+# own net while a buffered copy exists.
+proc is_port_net {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The edits join a new input to the source net of the value it reads, ahead of its buffers. On a
 # large tree that loads the source (the main reset's synchronizer went from 184 to 367 ps of
 # slew), so each new input moves to the copy with a pin nearest the new cell.
@@ -254,7 +265,11 @@ proc join_nearest_copies {} {
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
             set best $net
             set best_gap [nearest_pin $net $here]
-            foreach copy [lrange [buffered_copies $net] 1 end] {
+            set copies [lrange [buffered_copies $net] 1 end]
+            if {[llength $copies] && [is_port_net $net]} {
+                set best_gap ""
+            }
+            foreach copy $copies {
                 if {[$copy getSigType] eq "CLOCK"} continue
                 set gap [nearest_pin $copy $here]
                 if {$gap ne "" && ($best_gap eq "" || $gap < $best_gap)} {
@@ -272,6 +287,37 @@ proc join_nearest_copies {} {
         }
     }
     return $moved
+}
+
+# Where the edits took an input port's buffer away and left no buffered copy, a new buffer takes
+# the port's loads.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![dict exists $touched $net] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [buffered_copies $net]] > 1} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {![llength $loads]} continue
+    set name eco_port_buffer_[string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    foreach iterm $loads {
+        detach $iterm
+        attach $iterm $out
+    }
+    attach [$buffer findITerm A] $net
+    attach [$buffer findITerm Y] $out
+    dict set insts $name $buffer
+    dict set nets ${name}_out $out
+    lappend added $buffer
+    dict set is_added $buffer 1
+    dict set touched $out 1
+    puts "port buffer of [$bterm getName]: $name, [llength $loads] loads"
 }
 
 place_added

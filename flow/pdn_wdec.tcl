@@ -26,6 +26,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # slices: M7 straps join their M6 supply pins to the M8 mesh
 # V6 cuts from the default array stand too close for the deck, so they get a wider pitch.
 define_pdn_grid -name slices -macro -cells wdec_slice -halo {0 0 0 0}
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
+# A pair of M7 straps stands over the middle of each slice, where its middle SRAM column draws.
+# The IR solver also feeds a slice's current into each of its M6 pins at the slice's middle; with the
+# nearest strap 5 um away, those pins carried 13 of the 18 mV of the top's worst drop.
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 7.539
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
