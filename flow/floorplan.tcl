@@ -107,6 +107,82 @@ tapcell -distance 25 \
 source flow/pdn_$::env(LEVEL).tcl
 pdngen
 
+# A strap that stands across the end of a macro's supply stripe would join it by a via at the very
+# end, whose enclosure breaks the spacing rule of the stripe's layer. Those vias are removed; the
+# strap keeps its vias onto every stripe that spans its whole width.
+proc macro_stripes {inst layer} {
+    set master [$inst getMaster]
+    set transform [$inst getTransform]
+    set stripes {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+                set rect [odb::Rect]
+                $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                $transform apply $rect
+                lappend stripes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+    }
+    return $stripes
+}
+
+proc remove_stripe_end_vias {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set stripes [macro_stripes $inst M4]
+        if {![llength $stripes]} continue
+        set outline [$inst getBBox]
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} continue
+            foreach swire [$net getSWires] {
+                set straps {}
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+                foreach box [$swire getWires] {
+                    if {![$box isVia]} continue
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    if {[[$via getBottomLayer] getName] ne "M4"} continue
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    if {$x < [$outline xMin] || $x > [$outline xMax] || $y < [$outline yMin] || $y > [$outline yMax]} continue
+                    set strap ""
+                    foreach candidate $straps {
+                        lassign $candidate x0 y0 x1 y1
+                        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                            set strap $candidate
+                        }
+                    }
+                    if {$strap eq ""} continue
+                    set whole 0
+                    foreach stripe $stripes {
+                        lassign $stripe x0 y0 x1 y1
+                        if {$y >= $y0 && $y <= $y1 && [lindex $strap 0] >= $x0 && [lindex $strap 2] <= $x1} {
+                            set whole 1
+                        }
+                    }
+                    if {!$whole} {
+                        odb::dbSBox_destroy $box
+                        incr removed
+                    }
+                }
+            }
+        }
+    }
+    return $removed
+}
+puts "vias removed at stripe ends: [remove_stripe_end_vias]"
+
 source $build/2_1_pins.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -15,7 +15,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 6.9
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 4.0
+# M9 repeats every 5.4 um, so that each bump pad covers three straps of its rail; at 10 um the
+# middle of the slices between bump rows dropped 2.60% against the 2.5% of the top's share. M9 is
+# above the routing layers, so the change leaves placement and routing as they were.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stack from M5 to M8 takes the deck's V6 spacing (45 nm) by its cut pitch, and at most seven
@@ -26,9 +29,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # slices: M7 straps join their M6 supply pins to the M8 mesh
 # V6 cuts from the default array stand too close for the deck, so they get a wider pitch.
 define_pdn_grid -name slices -macro -cells wdec_slice -halo {0 0 0 0}
-# A pair of M7 straps stands over the middle of each slice, where its middle SRAM column draws.
-# The IR solver also feeds a slice's current into each of its M6 pins at the slice's middle; with the
-# nearest strap 5 um away, those pins carried 13 of the 18 mV of the top's worst drop.
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 7.539
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}

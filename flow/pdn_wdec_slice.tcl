@@ -10,10 +10,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# The offset keeps every M5 strap 128 nm clear of the ends of the SRAMs' M4 stripes. At 0.3 um a
-# strap stood across the stripe ends at a middle-column SRAM's east edge, and its clipped vias
-# broke the M4 spacing rule.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.66
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
