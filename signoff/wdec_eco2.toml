@@ -91,8 +91,9 @@ except = ["*overrun*", "u_cdc_status.data_q[2]*", "u_cdc_status.hold_q[2]*", "ec
     "_25477_", "_25478_", "_25480_", "_25481_", "_28723_", "_28724_", "_28725_", "_28726_",
     "_28727_", "_28729_", "_28730_", "_28732_", "_28733_", "_28735_", "_28736_", "_29046_",
     "_29047_", "_29064_", "_29065_", "_29066_", "_29079_", "_29080_", "hold39319", "hold39320",
-    "load_slew32151", "load_slew33375", "max_length31031", "rebuffer11889"]
-reason = "ECO 2 adds the overrun flag's flops (u_status.overrun_q, u_status.overrun_sent_q, u_ahb_slave.overrun_q and the status crossing's third bit) and the eco_* gates of the new transfer condition and ready threshold with their repair buffers; the ingress registers free_q, in_valid_q and tail_q[2], the hrdata[10] output buffer output2014 and the base gates _25481_, _28727_, _28729_, _28730_, _28732_, _28733_, _29046_, _29047_, _29079_ and _29080_ read the new gates; the two new hclk flops end chain 38 ahead of scan_out_buffer_38; the other listed base cells, from _19895_ to rebuffer11889, served only the old transfer condition and are removed"
+    "load_slew32151", "load_slew33375", "max_length31031", "rebuffer11889", "_25572_", "_28934_",
+    "rebuffer9188"]
+reason = "ECO 2 adds the overrun flag's flops (u_status.overrun_q, u_status.overrun_sent_q, u_ahb_slave.overrun_q and the status crossing's third bit) and the eco_* gates of the new transfer condition and ready threshold with their repair buffers; the ingress registers free_q, in_valid_q and tail_q[2], the hrdata[10] output buffer output2014 and the base gates _25481_, _28727_, _28729_, _28730_, _28732_, _28733_, _29046_, _29047_, _29079_ and _29080_ read the new gates; the two new hclk flops end chain 38 ahead of scan_out_buffer_38; the base cells from _19895_ to rebuffer11889 served only the old transfer condition and are removed; _25572_, rebuffer9188 and _28934_ read nets that the new gates also load, and the ECO stage's slew repair put eco_ buffers between those nets and them"
 
 # scan_en high with every clock gate forced open; not a run of the design's bench, because on a
 # netlist scan_en shifts the chains
