@@ -206,16 +206,17 @@ Power
      - layers in the LEF
    * - ``VDD``
      - power, one domain, no switch
-     - M9 straps of 1.6 um, upright, one every 10 um, over M8 straps across
+     - M9 straps of 1.6 um, upright, one every 5.4 um, over M8 straps across every 10 um
    * - ``VSS``
      - ground
      - as ``VDD``, each M9 strap 2.6 um west of a ``VDD`` strap
 
 The block is fed from flip-chip bumps over it, VDD and VSS alternating on a 35 um checkerboard
-with 16 um pads. There are 17 columns of 6 bumps, centred on the die, 51 on each rail. The
-first column stands at x = 20.08 um, the first row at y = 32.38 um, and the bump in column i and
-row j (both from 0) is VDD where i + j is even. Each pad lands on M9 straps of its own rail
-only (flow/bump_sources.py, which writes sign-off's power sources from the routed layout).
+with 16 um pads. There are 16 columns of 6 bumps, centred on the die, 48 on each rail. The
+first column stands at x = 23.38 um, the first row at y = 26.85 um, and the bump in column i and
+row j (both from 0) is VDD where i + j is even. Each pad joins the three M9 straps of its own rail
+that it covers, and the other rail's straps pass under it (flow/bump_sources.py, which writes
+sign-off's power sources from the routed layout).
 
 The 3% static IR-drop limit of each rail is shared as 0.5% inside a slice and 2.5% from the
 bumps to the slice pins, both at TT with 5 mW for every codebook SRAM. Sign-off measured 0.20%

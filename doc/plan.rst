@@ -449,7 +449,9 @@ added for every codebook SRAM. The 48 SRAMs alone give 240 mW.
 The top is fed from flip-chip bumps over it. VDD and VSS bumps alternate on a 35 um
 checkerboard, so each rail has a bump every 50 um along the diagonals. The sign-off power
 sources are points across each bump's pad on the M9 straps. The M8 and M9 straps are sized
-from a TT power estimate that includes logic.
+from a TT power estimate that includes logic. In release 1.1 the M9 straps stand every 5.4 um,
+so that each pad joins three straps of its rail; at 10 um the smaller die dropped 2.60% at the
+middle of its slices, between bump rows.
 
 Size
 ====
