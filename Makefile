@@ -263,8 +263,10 @@ $(B)/abstract/wdec_slice.lef: $(B)/6_final.odb flow/abstract.tcl
 		CORNER=$$corner $(PNR) -log $(B)/abstract/$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
 	done
 
-# clock insertion, skew, port registers and SRAM lead of the routed level, one corner a session
-CLOCK_REPORT = DB=$(B)/6_final.odb SPEF=$(B)/6_final.spef $(PNR) flow/clock_report.tcl
+# clock insertion, skew, port registers and SRAM lead of the routed level, one corner a session;
+# at the top, the slices' registers are measured in their routed netlists beside the top's own
+CLOCK_SLICE = $(if $(filter wdec,$(LEVEL)),SLICE_BUILD=$(patsubst %/abstract,%,$(SLICE_VIEWS)))
+CLOCK_REPORT = DB=$(B)/6_final.odb SPEF=$(B)/6_final.spef $(CLOCK_SLICE) $(PNR) flow/clock_report.tcl
 
 clock-report: $(B)/6_final.odb
 	@failed=0; for corner in ss tt ff; do \
@@ -272,13 +274,21 @@ clock-report: $(B)/6_final.odb
 		grep -A14 "^clock report" $(B)/clock_report_$$corner.log | grep -v "^\[" ; \
 	done; exit $$failed
 
-# the same report with a port-register bound that no tree meets, which it must refuse
+# the same report with a port-register bound that no tree meets, which it must refuse, and at the
+# top a balance bound of 1 ps
 clock-report-bad: $(B)/6_final.odb
 	@if CORNER=ss MAX_PORT_SKEW=0.1 $(CLOCK_REPORT) > $(B)/clock_report_bad.log 2>&1; then \
 		echo "clock-report passed an impossible port-register bound"; exit 1; \
 	fi
 	@grep "port registers" $(B)/clock_report_bad.log
 	@echo "clock-report refused the impossible bound, as it must"
+	@if [ $(LEVEL) = wdec ]; then \
+		if CORNER=ss MAX_BALANCE=1 $(CLOCK_REPORT) > $(B)/clock_report_bad_balance.log 2>&1; then \
+			echo "clock-report passed a balance bound of 1 ps"; exit 1; \
+		fi; \
+		grep "own registers against" $(B)/clock_report_bad_balance.log; \
+		echo "clock-report refused the balance bound of 1 ps, as it must"; \
+	fi
 
 # share of SLVT cells in the routed level
 slvt-share: $(B)/6_final.odb

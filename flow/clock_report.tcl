@@ -6,16 +6,49 @@ foreach flavor {L SL} {
         read_liberty {*}[glob $::env(LIB_DIR)/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_*.lib*]
     }
 }
+
+# At the top, the slices' routed netlists and parasitics stand in place of their views, so that
+# the slices' registers are measured where they are. A view gives only the earliest and latest
+# tree latency, and its earliest is the SRAMs' clock, which leads the registers on purpose: the
+# midpoint of the two read the 1.1 top's slice registers 20.7 ps early at SS.
+set flat [expr {[info exists ::env(SLICE_BUILD)] && $::env(SLICE_BUILD) ne ""}]
 foreach lib $::env(MACRO_LIBS_$tag) {
+    if {$flat && [string match *wdec_slice_* [file tail $lib]]} continue
     read_liberty $lib
 }
-read_db $::env(DB)
+if {$flat} {
+    read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+    foreach flavor {L SL} {
+        read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef
+    read_verilog [file rootname $::env(DB)].v
+    read_verilog $::env(SLICE_BUILD)/6_final.v
+    link_design $::env(LEVEL) -hier
+} else {
+    read_db $::env(DB)
+}
 set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL).func.sdc
 set_propagated_clock [all_clocks]
+# the slice instances, as the top's netlist names them
+set slices {}
+if {$flat} {
+    set netlist [open [file rootname $::env(DB)].v]
+    set slices [lmap {match name} [regexp -all -inline {\mwdec_slice\s+(\S+)\s*\(} [read $netlist]] {set name}]
+    close $netlist
+}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
+    if {$flat} {
+        foreach slice $slices {
+            read_spef -path $slice $::env(SLICE_BUILD)/6_final.spef
+        }
+    }
 } else {
+    if {$flat} {
+        error "the slices' registers are measured on routed parasitics only"
+    }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
@@ -30,14 +63,27 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# registers of the tree, without clock gates and macros
+# registers of the tree, without clock gates and macros; in the flat top, each slice's registers
+# apart from the top's own
 set registers {}
+set block_registers {}
 set clock_name $::env(CLOCK)
 foreach pin [all_registers -clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
-    dict set registers [get_full_name $cell] [arrival $pin]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[string match ICG* $master]} continue
+    set name [get_full_name $cell]
+    if {$flat} {
+        if {[string match fakeram* $master]} continue
+        set owner [lindex [split $name /] 0]
+        if {$owner in $slices} {
+            dict lappend block_registers $owner [arrival $pin]
+            continue
+        }
+    } elseif {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        continue
+    }
+    dict set registers $name [arrival $pin]
 }
 set times [dict values $registers]
 set center [mean $times]
@@ -89,6 +135,7 @@ puts [format "  port registers %d, farthest %+.1f ps from the mean (%s), limit %
 # SRAM clock pins, which lead the registers on purpose
 set leads {}
 foreach inst [get_cells -filter "ref_name == fakeram_256x64"] {
+    if {$flat && [string first / [get_full_name $inst]] >= 0} continue
     lappend leads [expr {$center - [arrival [get_pins -of_objects $inst -filter "name == clk"]]}]
 }
 if {[llength $leads]} {
@@ -106,7 +153,8 @@ if {[llength $leads]} {
         [llength $leads] $least $most $verdict]
 }
 
-# hardened blocks: arrival at the clock pin plus the midpoint of the view's tree latency
+# hardened blocks: in the flat top, the mean of their registers; with views only, the arrival at
+# the clock pin plus the midpoint of the view's tree latency (an estimate, early by the SRAMs' lead)
 proc view_latency {cell slew} {
     set arcs {}
     set library [get_property [get_lib_cells -of_objects $cell] library]
@@ -133,10 +181,17 @@ proc view_latency {cell slew} {
     return $arcs
 }
 set blocks {}
-foreach inst [get_cells -filter "ref_name == wdec_slice"] {
+foreach slice $slices {
+    set times [dict get $block_registers $slice]
+    set insertion [mean $times]
+    dict set blocks $slice $insertion
+    puts [format "  %s: registers %d, insertion %.1f / %.1f / %.1f ps (least, mean, most)" \
+        $slice [llength $times] [tcl::mathfunc::min {*}$times] $insertion [tcl::mathfunc::max {*}$times]]
+}
+foreach inst [expr {$flat ? {} : [get_cells -filter "ref_name == wdec_slice"]}] {
     set pin [get_pins -of_objects $inst -filter "name == clk"]
-    lassign [view_latency $inst [get_property $pin slew_max]] inside_least inside_most
     set at [arrival $pin]
+    lassign [view_latency $inst [get_property $pin slew_max]] inside_least inside_most
     set insertion [expr {$at + ($inside_least + $inside_most) / 2.0}]
     dict set blocks [get_full_name $inst] $insertion
     puts [format "  %s: clock pin %.1f ps, view %.1f to %.1f ps, registers about %.1f ps" \
