@@ -73,3 +73,9 @@ wdec_slice,release-1.1-build,sign-off,22.6,0,15.6,6.0,0,0,13017
 wdec,release-1.1-build,sign-off,2.9,0,16.9,5.1,0,10,130754
 wdec_slice_eco1,release-1.1-build,sign-off,22.4,0,,6.0,0,0,13017
 wdec_eco2,release-1.1-build,sign-off,2.3,0,,5.1,0,10,130754
+wdec_slice,signoff-all-ba8b04a,final,21.5,0,17.6,6.0,0,0,13017
+wdec,signoff-all-ba8b04a,final,2.4,0,16.9,5.4,0,0,130754
+wdec_slice,signoff-all-ba8b04a,sign-off,22.6,0,15.6,6.0,0,0,13017
+wdec,signoff-all-ba8b04a,sign-off,2.5,0,16.9,5.4,0,0,130754
+wdec_slice_eco1,signoff-all-ba8b04a,sign-off,22.4,0,15.4,6.0,0,0,13017
+wdec_eco2,signoff-all-ba8b04a,sign-off,2.5,0,16.9,5.4,0,0,130754
