@@ -82,8 +82,9 @@ timed at SS (0.63 V, 100 C), hold at SS and FF.
 Every port budget is the share of the period that lies outside the block. It counts from the
 mean arrival of the clock at the block's own registers, not from the clock pin, so the chip's
 registers at the other end must be clocked in step with the block's. The block's insertion is
-430.7 ps at SS (mean, with 24.2 ps of skew, ``make clock-report``), and the Liberty gives it as
-the clock pin's clock-tree path. The block's port registers stand within 15.2 ps of that mean.
+447.4 ps at SS in the 1.1 layouts of ba8b04a (mean, with 25.6 ps of skew, ``make clock-report``;
+430.7 ps in 1.0), and the Liberty gives it as the clock pin's clock-tree path. The block's port
+registers stand within 16.2 ps of that mean.
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -219,9 +220,10 @@ that it covers, and the other rail's straps pass under it (flow/bump_sources.py,
 sign-off's power sources from the routed layout).
 
 The 3% static IR-drop limit of each rail is shared as 0.5% inside a slice and 2.5% from the
-bumps to the slice pins, both at TT with 5 mW for every codebook SRAM. Sign-off measured 0.20%
-in the slice and 2.21% (VDD) and 2.07% (VSS) at the top. The workload's power at TT is
-360.8 mW, of which 337.1 mW is in the six slices and 23.7 mW in the top's own logic.
+bumps to the slice pins, both at TT with 5 mW for every codebook SRAM. In the 1.1 layouts of
+ba8b04a sign-off measured 0.21% (VDD) and 0.15% (VSS) in the slice and 2.36% and 2.30% at the
+top (1.0: 0.20%, and 2.21% and 2.07%). The workload's power at TT is 355.0 mW, of which
+333.3 mW is in the six slices and 21.7 mW in the top's own logic (1.0: 360.8 mW).
 
 Slice placement rules
 =====================

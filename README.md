@@ -20,7 +20,7 @@ The routed top of the second release's layouts (571.8 x 228.7 um) by unit: six s
 row, the crossbar along the north edge (green), ingress and tile buffer (blue) and dispatch and
 load bus (orange) along the south edge, and the AHB slave and crossings in the west column
 (red). doc/images/ also holds the slice by lane, both clock trees and both global-route
-congestion maps (`make pictures`, from the build of 053325d), and doc/images/outline/ the three
+congestion maps (`make pictures`, from the build of ba8b04a), and doc/images/outline/ the three
 slice outline trials.
 
 ## Releases
@@ -33,52 +33,67 @@ describes.
 **Release 1.1 is not released.** The main branch holds its layouts: a smaller slice with three
 SRAM columns (runs/slice_outline.rst) and a top laid out again on it, with the hold padding
 removed at its causes (runs/area_recovery.rst). The RTL and the testbench are those of 1.0.
-The slice and the ECO 1 slice sign off (SIGNOFF PASS); the top and the ECO 2 top do not yet,
-because their static IR drop is 2.60% against 2.5% and the sign-off deck found ten M4 spacing
-markers inside a slice, and the ECO 2 top also breaks the slew limit on a new scan net and
-leaves `wb_valid` without its port buffer. Neither `make signoff-all` in one piece nor
-`make release` has run on it.
+
+`make signoff-all` ran in one piece on a clean clone of ba8b04a (159 min at THREADS=8). All four
+configurations gave SIGNOFF PASS: the slice, the top, the ECO 1 slice and the ECO 2 top
+(runs/top_ir_and_deck.rst). The run exited with an error for one reason: the top's own clock
+report failed at SS, in the base and the ECO 2 top. That report estimated the slices' registers
+from their views and put the top's own registers 30.5 ps after them, against 30.
+
+The report now measures the slices' registers in their routed netlists (752d52b) and reads
++9.8 ps. This was run on the same builds, not inside a one-piece run. `make handoff` wrote both
+revisions from those builds at be5451c, and its checks passed (22 and 30 files, each with a
+checksum manifest). Still to be done for the release:
+
+- `make signoff-all` in one piece at the release commit;
+- `make release` at that commit;
+- the excerpts of 1.1's release reports.
 
 ## Targets and results
 
-The 1.1 figures come from the build of commit 053325d (THREADS=8, one build folder that started
-empty), and its sign-off runs with `--record` (runs/signoff.csv); the own scripts ran on the
-same build. The 1.0 figures are the release runs of 546a8ad.
+The 1.1 figures come from `make signoff-all` on a clean clone of commit ba8b04a (THREADS=8, an
+empty build folder), whose sign-off runs wrote runs/signoff.csv. The own scripts ran in the same
+run, except the top's clock balance, which the measuring report of 752d52b read on those builds.
+The 1.0 figures are the release runs of 546a8ad.
 
 | target | limit | slice 1.0 | slice 1.1 | top 1.0 | top 1.1 | run (1.1) |
 |---|---|---|---|---|---|---|
 | throughput | 2 weights per lane and cycle | 2.000 | 2.000 | 2.000 | 2.000 | sign-off bench check |
 | first-row latency | at most 16 cycles | 14 | 14 | 14 | 14 | sign-off bench check |
-| setup at SS, func: WNS / TNS | no negative slack | +14.4 ps / 0 | +22.6 ps / 0 | +5.3 ps / 0 | +2.9 ps / 0 | sign-off |
-| setup at SS, shift | no negative slack | +4.617 ns | +4.601 ns | +274.1 ps | +117.9 ps | sign-off |
-| hold at FF, func and shift | no negative slack | +5.9 ps | +6.0 ps | +4.2 ps | +5.1 ps | sign-off |
-| flat timing: func setup at SS, hold at FF | no negative slack | | | +5.4 ps, +4.2 ps | +1.1 ps, +5.1 ps | own script `make flat-timing` |
-| static IR drop | 0.5% slice, 2.5% top | 0.20% | 0.21% VDD, 0.15% VSS | 2.21% VDD, 2.07% VSS | **2.60% VDD, 2.55% VSS (open)** | sign-off |
-| power at TT, workload | lower than 1.0 | 56.19 mW | 55.55 mW | 361.38 mW | 354.97 mW | sign-off |
-| DRC: router; deck beyond stock classes | none | 0; 0 | 0; 0 | 0; 0 | 0; **10 M4.S.2 (open)** | sign-off (deck on sampled windows) |
-| SLVT share | at most 32% | 26.4% | 26.6% | 27.7% | 18.4% | own script `make slvt-share` |
+| setup at SS, func: WNS / TNS | no negative slack | +14.4 ps / 0 | +22.6 ps / 0 | +5.3 ps / 0 | +2.5 ps / 0 | sign-off |
+| setup at SS, shift | no negative slack | +4.617 ns | +4.601 ns | +274.1 ps | +117.5 ps | sign-off |
+| hold at FF, func and shift | no negative slack | +5.9 ps | +6.0 ps | +4.2 ps | +5.4 ps | sign-off |
+| flat timing: func setup at SS, hold at FF | no negative slack | | | +5.4 ps, +4.2 ps | +2.2 ps, +5.4 ps | own script `make flat-timing` |
+| static IR drop | 0.5% slice, 2.5% top | 0.20% | 0.21% VDD, 0.15% VSS | 2.21% VDD, 2.07% VSS | 2.36% VDD, 2.30% VSS | sign-off |
+| power at TT, workload | lower than 1.0 | 56.19 mW | 55.55 mW | 361.38 mW | 355.02 mW | sign-off |
+| DRC: router; deck beyond stock classes | none | 0; 0 | 0; 0 | 0; 0 | 0; 0 | sign-off (deck on sampled windows) |
+| SLVT share | at most 32% | 26.4% | 26.6% | 27.7% | 18.3% | own script `make slvt-share` |
 | clock skew at SS | reported | 14.3 ps | 17.1 ps | 30.8 ps | 25.6 ps | own script `make clock-report` |
-| port registers from the mean at SS | at most 30 ps | 8.5 ps | 8.0 ps | 19.4 ps | 16.4 ps | own script `make clock-report` |
-| own registers against the slices' at SS | at most 30 ps | | | passed | **+30.7 ps (open)** | own script `make clock-report` |
+| port registers from the mean at SS | at most 30 ps | 8.5 ps | 8.0 ps | 19.4 ps | 16.2 ps | own script `make clock-report` |
+| own registers against the slices' at SS | at most 30 ps | | | passed (view estimate) | +9.8 ps measured (+30.5 by the view estimate) | own script `make clock-report` |
 | scan shift, every chain | passes | 5 chains | 5 chains | 39 chains | 39 chains | own script `make scan-shift` |
 | four-state reset, every order | no control output unknown | passes | passes | passes | passes | own script `make reset-x` |
 | equivalence | proved | proved | proved | proved | proved | `make equivalence` |
-| ECO cells added / moved / removed | at most 150 added or moved a level | 33 / 0 / 0 | 34 / 0 / 0 | 57 / 0 / 25 | 56 / 0 / 26 | `make eco-count` (ECO 1 slice, ECO 2 top) |
+| ECO cells added / moved / removed | at most 150 added or moved a level | 33 / 0 / 0 | 34 / 0 / 0 | 57 / 0 / 25 | 64 / 0 / 26 | `make eco-count` (ECO 1 slice, ECO 2 top) |
 | ECO equivalence, to the ECO RTL and to the base outside the change | proved | proved | proved | proved | proved | `make eco-equivalence eco-base-equivalence` |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
-| mutants, general and control (own bench) | 85%, 70% | 100%, 90% | 100%, 95% | 93.3%, 95% | 93.3%, 95% | sign-off |
+| mutants, general and control (own bench) | 85%, 70% | 100%, 90% | 100%, 90% (release-bar run) | 93.3%, 95% | 96.7%, 95% | sign-off |
 | utilization, synthesized / placed (core less SRAMs and halos) | 56% | 28.7% / 39.0% | 40.1% / 50.2% (open) | | | `make check-floorplan` |
-| placed cells | | 18,741 | 16,293 | 50,364 | 44,619 | sign-off |
-| hold buffers | | 3,145 | 139 | 7,119 | 2,587 | `flow/cell_breakdown.py` |
-| repeaters | | 675 | 1,248 | 22,703 | 20,814 | `flow/cell_breakdown.py` |
+| placed cells | | 18,741 | 16,293 | 50,364 | 44,881 | sign-off |
+| hold buffers | | 3,145 | 139 | 7,119 | 2,603 | `flow/cell_breakdown.py` |
+| repeaters | | 675 | 1,248 | 22,703 | 21,060 | `flow/cell_breakdown.py` |
 | die area | 14,950 and 146,000 um2 | 14,888 um2 | 13,017 um2 | 143,893 um2 | 130,754 um2 | sign-off goals |
-| sign-off verdict | SIGNOFF PASS | PASS (release) | PASS | PASS (release) | FAIL: ir, drc | sign-off |
-| ECO revision verdict | SIGNOFF PASS | PASS (release) | ECO 1 slice PASS | PASS (release) | ECO 2 top FAIL: ir, drc, electrical | sign-off with `--record` |
+| sign-off verdict | SIGNOFF PASS | PASS (release) | PASS | PASS (release) | PASS | sign-off with `--record` |
+| ECO revision verdict | SIGNOFF PASS | PASS (release) | ECO 1 slice PASS | PASS (release) | ECO 2 top PASS | sign-off with `--record` |
 
-The block's hold buffers, six slices counted, fall from 25,989 to 3,421, and its placed cells
-from 162,810 to 142,377. Register-to-register padding falls to 6.9% of 1.0's in the slice and
-5.1% at the top (runs/area_recovery.rst). The 1.0 utilization is restated on the basis above;
-1.0's documents gave 26% on synthesized cells over the core less the SRAMs alone.
+In the ECO revision, the ECO 1 slice keeps +22.4 ps setup at SS and +6.0 ps hold at FF, and the
+ECO 2 top +2.5 ps and +5.4 ps, with an IR drop of 2.37% VDD and 2.30% VSS and 355.32 mW at TT.
+
+The block's hold buffers, six slices counted, fall from 25,989 to 3,437, and its placed cells
+from 162,810 to 142,639. Register-to-register padding falls to 6.9% of 1.0's in the slice and
+5.1% at the top (runs/area_recovery.rst, on the build of 053325d). The 1.0 utilization is
+restated on the basis above; 1.0's documents gave 26% on synthesized cells over the core less
+the SRAMs alone.
 
 The slice's 1.1 utilization stays below 56%: its south strip, which holds the tile storage and
 the rotating register at the placement density, sets the die. Of three three-column outlines the
@@ -86,28 +101,17 @@ smallest put 60.2% into that strip and was not kept (runs/slice_outline.rst).
 
 What stays open or unchecked for 1.1:
 
-- **Top IR drop.** 2.60% VDD and 2.55% VSS against 2.5%, worst at the middle of slices 0 and 4,
-  halfway between bump rows. The smaller die holds the same power under 96 bumps; the bump plan
-  and the top's mesh were not changed for it.
-- **Deck markers.** Ten M4 spacing markers inside slice 4, where a VSS strap of the slice's
-  new 1.35 um M5 grid stands over the east edge of a middle-column SRAM. The slice's own
-  sign-off read other windows and passed. The strap pitch was halved to bring the slice's IR
-  drop from 0.62% to 0.21%.
-- **Clock balance.** The top's own registers sit 30.7 ps after the slices' registers at SS
-  (limit 30 ps); paths into and out of the slices both keep about 3 ps, so neither side can move
-  without a new tree.
-- **Top closure.** The top's setup margin is 2.9 ps at SS, and the same flow gave between -1.9
-  and +3.4 ps on slice views that differed only in scan order.
-- **ECO 2 stage on the new base.** The new hclk flop `u_cdc_status.hold_q[2]` joins chain 38
-  through a scan net with 0.401 ns of slew (limit 0.32), and new gates read `wb_valid` without
-  its port buffer. The ECO 2 top otherwise keeps +2.3 ps setup at SS and +5.1 ps hold at FF,
-  and its frozen check passes.
-- **Not run for 1.1:** `make signoff-all` in one piece, `make release`, `make handoff`, and the
-  excerpts of 1.1's reports.
+- **Utilization.** The slice's 40.1% synthesized and 50.2% placed stay below 56%, listed in
+  signoff/pending with their cause.
+- **Top closure.** The top's setup margin is 2.5 ps at SS, and the same flow gave between -1.9
+  and +3.4 ps on slice views that differed only in scan order. Moving the top's M7 straps or the
+  slice's M5 straps changed the top's placement and tree, and its flow ended at -94 and -58 ps.
+- **Release runs.** `make signoff-all` in one piece at the release commit, `make release` at
+  that commit and the excerpts of 1.1's reports have not run.
 - **Carried from 1.0:** the deck reads sampled windows; the SRAM has typical views only, so paths
   through it and its power are estimates; mutant survivors are listed in runs/mutants.rst.
 
-These items stand in signoff/pending with their figures.
+The utilization items stand in signoff/pending with their figures.
 
 ## RTL freeze and ECOs
 
@@ -131,8 +135,9 @@ The test command, which CI runs, is
 
     make ci
 
-On a clean clone of the 1.1 layouts it took 20.4 min (commit df07787) and 25.9 min (commit
-ef86de6, beside a sign-off run), against an aim of 30.
+On a clean clone of the 1.1 layouts it took 20.4 min (commit df07787), 25.9 min (commit
+ef86de6, beside a sign-off run) and 37 min (commit ba8b04a, beside `make signoff-all`), against
+an aim of 30.
 
 It runs the model's unit tests, the sign-off's design and testbench checks at both levels, the
 crossing assertions over every testbench run, each ECO revision's testbench on its RTL and the
@@ -153,7 +158,9 @@ It runs the whole sign-off of each level with `--record`, which writes its figur
 runs/signoff.csv. It also runs the project's own scripts on each level:
 
 - base levels: `check-floorplan`, `clock-report`, `slvt-share`, `scan-shift`, `reset-x`,
-  `equivalence`, and at the top `flat-timing`;
+  `equivalence`, and at the top `flat-timing`. At the top, `clock-report` reads the slices'
+  routed netlists and sign-off's parasitics and measures the slices' registers beside the top's
+  own;
 - ECO levels (`make eco1-checks eco2-checks`): the same clock, SLVT, scan and reset checks, and
   the ECO 2 top's flat timing with the ECO 1 slices;
 - the ECO counts and proofs: `eco-count`, `eco-count-bad`, `eco-equivalence` and
