@@ -135,5 +135,23 @@ against +2.4 and +4.9 ps, and sign-off reads +2.5 ps against +2.9 ps. Which of t
 
 Every own check passed in that run except the top's clock report at SS, in the base and the
 ECO 2 top, on the view-based estimate (+30.5 ps against 30). The measured report above replaced
-it at 752d52b; it was run on the same builds, not inside a one-piece run. The run therefore
+it at 752d52b. ``make clock-report`` then ran at be5451c on the same builds, for the top and
+the ECO 2 top, and passed at SS, TT and FF; ``make clock-report-bad`` refused both of its bad
+bounds there. That was not inside a one-piece run. The run therefore
 exited with an error, and the one-piece run at the release commit is still to be made.
+
+Release bars
+------------
+
+``make release THREADS=8`` ran at be5451c on the builds of that run (the clone was moved on from
+ba8b04a; no stage's inputs differ), in the order slice, top, ECO 1 slice, ECO 2 top, in 136 min.
+Verdicts, as printed::
+
+    SIGNOFF PASS wdec_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wdec: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS wdec_slice_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wdec_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Each report says release true and nothing not run (runs/excerpts/release_bars_be5451c/, written
+by flow/signoff_excerpt.py). ``make handoff`` wrote both revisions from the same builds, and its
+checks passed. The slice's mutant figures in that run are 100% and 90% (control).

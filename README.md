@@ -43,11 +43,14 @@ from their views and put the top's own registers 30.5 ps after them, against 30.
 The report now measures the slices' registers in their routed netlists (752d52b) and reads
 +9.8 ps. This was run on the same builds, not inside a one-piece run. `make handoff` wrote both
 revisions from those builds at be5451c, and its checks passed (22 and 30 files, each with a
-checksum manifest). Still to be done for the release:
+checksum manifest). `make release` then ran at be5451c on the same builds and gave SIGNOFF PASS
+with the release bars at all four configurations (136 min; excerpts in
+runs/excerpts/release_bars_be5451c/). Because the builds and the sign-off records come from
+ba8b04a and the release-bar runs from be5451c, the release still needs one clean clone at one
+commit for both:
 
-- `make signoff-all` in one piece at the release commit;
-- `make release` at that commit;
-- the excerpts of 1.1's release reports.
+- `make signoff-all` in one piece, which now includes the measured clock report;
+- `make release` and `make handoff` on its builds, and the excerpts of those reports.
 
 ## Targets and results
 
@@ -106,8 +109,8 @@ What stays open or unchecked for 1.1:
 - **Top closure.** The top's setup margin is 2.5 ps at SS, and the same flow gave between -1.9
   and +3.4 ps on slice views that differed only in scan order. Moving the top's M7 straps or the
   slice's M5 straps changed the top's placement and tree, and its flow ended at -94 and -58 ps.
-- **Release runs.** `make signoff-all` in one piece at the release commit, `make release` at
-  that commit and the excerpts of 1.1's reports have not run.
+- **Release runs.** `make signoff-all` in one piece and `make release` at one release commit
+  have not run; each passed on builds of a commit that differs only in the clock report.
 - **Carried from 1.0:** the deck reads sampled windows; the SRAM has typical views only, so paths
   through it and its power are estimates; mutant survivors are listed in runs/mutants.rst.
 
@@ -126,7 +129,7 @@ specification of both is in doc/plan.rst (section ECO revisions) and doc/interfa
 - doc/interface.rst: ports, registers and the outcome where requests meet
 - doc/integration.rst: the block as the chip sees it, both revisions, and the hand-off views
 - doc/design_review.rst: the review findings and the runs that cover them
-- runs/: the run table (runs.csv), the sign-off figures (signoff.csv), run records, and excerpts of the release sign-off reports (runs/excerpts/, written by `make excerpts`)
+- runs/: the run table (runs.csv), the sign-off figures (signoff.csv), run records, and excerpts of the release sign-off reports (runs/excerpts/, written by `make excerpts`: release 1.0's, and in release_bars_be5451c/ the 1.1 release-bar runs)
 - tools/README.rst: the tools behind each step and their versions
 
 ## Building and testing
