@@ -6,6 +6,7 @@ usage: signoff_excerpt.py REPORT_JSON OUT_TXT
 """
 import json
 import os
+import re
 import sys
 
 DETAIL = ("slack", "ir", "power", "frozen", "electrical", "mutants", "coverage", "drc", "levels")
@@ -33,6 +34,10 @@ def main():
                     continue
                 lines.append(f"      {item['status']:5} {item['name']}: {item.get('text', '')}")
         for note in check.get("notes", []):
+            # a note that names a folder above the project's root, other than the build folder's
+            # link, stays in the full report only
+            if re.search(r"\.\./(?!build/)", note):
+                note = "(left out here: it names a folder outside the project; see report.json)"
             lines.append(f"      note: {note}")
     text = "\n".join(lines) + "\n"
     # paths as seen from the project's root
