@@ -153,5 +153,7 @@ Verdicts, as printed::
     SIGNOFF PASS wdec_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 Each report says release true and nothing not run (runs/excerpts/release_bars_be5451c/, written
-by flow/signoff_excerpt.py). ``make handoff`` wrote both revisions from the same builds, and its
+by flow/signoff_excerpt.py). The lock check is N/A in these runs and in the one-piece run: their
+clone had no copy of the locked specification beside it, so nothing was compared. The excerpts
+leave out that check's note, which names a folder outside the project. ``make handoff`` wrote both revisions from the same builds, and its
 checks passed. The slice's mutant figures in that run are 100% and 90% (control).

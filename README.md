@@ -111,6 +111,10 @@ What stays open or unchecked for 1.1:
   slice's M5 straps changed the top's placement and tree, and its flow ended at -94 and -58 ps.
 - **Release runs.** `make signoff-all` in one piece and `make release` at one release commit
   have not run; each passed on builds of a commit that differs only in the clock report.
+- **Lock comparison in those runs.** The clone that ran them had no copy of the locked
+  specification beside it, so sign-off's lock check compared nothing there (N/A in every
+  verdict line). CI's clones had it, and the lock check passed there (3 of 3 items, at 68ad3b3
+  and 8e2ed7b). The release run must be made where the lock check can compare.
 - **Carried from 1.0:** the deck reads sampled windows; the SRAM has typical views only, so paths
   through it and its power are estimates; mutant survivors are listed in runs/mutants.rst.
 
