@@ -79,3 +79,9 @@ wdec_slice,signoff-all-ba8b04a,sign-off,22.6,0,15.6,6.0,0,0,13017
 wdec,signoff-all-ba8b04a,sign-off,2.5,0,16.9,5.4,0,0,130754
 wdec_slice_eco1,signoff-all-ba8b04a,sign-off,22.4,0,15.4,6.0,0,0,13017
 wdec_eco2,signoff-all-ba8b04a,sign-off,2.5,0,16.9,5.4,0,0,130754
+wdec_slice,signoff-all-3b71179,final,21.5,0,17.6,6.0,0,0,13017
+wdec,signoff-all-3b71179,final,2.4,0,16.9,5.4,0,0,130754
+wdec_slice,signoff-all-3b71179,sign-off,22.6,0,15.6,6.0,0,0,13017
+wdec,signoff-all-3b71179,sign-off,2.5,0,16.9,5.4,0,0,130754
+wdec_slice_eco1,signoff-all-3b71179,sign-off,22.4,0,15.4,6.0,0,0,13017
+wdec_eco2,signoff-all-3b71179,sign-off,2.5,0,16.9,5.4,0,0,130754

@@ -157,3 +157,6 @@ by flow/signoff_excerpt.py). The lock check is N/A in these runs and in the one-
 clone had no copy of the locked specification beside it, so nothing was compared. The excerpts
 leave out that check's note, which names a folder outside the project. ``make handoff`` wrote both revisions from the same builds, and its
 checks passed. The slice's mutant figures in that run are 100% and 90% (control).
+
+The one-piece run, the release runs and the hand-off were then made again at the release
+commit 3b71179, in one clone with the lock check comparing (runs/release_1_1.rst).
