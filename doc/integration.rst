@@ -2,18 +2,19 @@
 eosphorite-wdec integration
 ==============================
 
-The chip sees the decoder as one hard block, ``wdec``, of 600.156 x 239.760 um in ASAP7. It
-takes weight tiles on a 384-bit link at its south edge, delivers rows of BF16 weights on six
-256-bit engine ports at its north edge, and is configured through an AHB-Lite slave at its
-west edge. Inside it six instances of the hardened partition ``wdec_slice`` stand in one row,
+The chip sees the decoder as one hard block, ``wdec``, of 571.752 x 228.690 um in ASAP7
+(600.156 x 239.760 um in release 1.0). It takes weight tiles on a 384-bit link at its south
+edge, delivers rows of BF16 weights on six 256-bit engine ports at its north edge, and is
+configured through an AHB-Lite slave at its west edge. Inside it six instances of the hardened partition ``wdec_slice`` stand in one row,
 each with eight codebook SRAMs (``fakeram_256x64``), 48 in all. The block has one supply pair,
 VDD and VSS, fed from bumps over it. Its function, ports and registers are given in the design
 specification (doc/plan.rst) and the interface document (doc/interface.rst).
 
-Figures below come from the whole sign-off of both levels on commit b61b9bd
-(runs/whole_signoff.rst and the README's table of targets), unless another run is named. Release
-1.0 is commit 546a8ad: both revisions passed sign-off with the release bars at both levels
-(runs/release_1_0.rst).
+This document describes release 1.1, commit 3b71179: both revisions passed sign-off with the
+release bars at both levels (runs/release_1_1.rst). Its figures come from the one-piece
+``make signoff-all`` at that commit and the README's table of targets, unless another run is
+named. Release 1.0 is commit 546a8ad (runs/release_1_0.rst); its outline, pins and figures are
+in this document at that commit.
 
 Outline and pins
 ================
@@ -31,24 +32,24 @@ block's lower-left corner.
    * - south
      - M5
      - ``wb_valid``, ``wb_last``, ``wb_ready``, ``rst_n``, then ``wb_data[383:0]``
-     - x = 27.1 to 593.6
+     - x = 32.2 to 565.1
    * - south
      - M5
      - ``clk``, ``scan_en``
-     - x = 312.5 and 314.0
+     - x = 300.7 and 302.1
    * - south
      - M7
      - ``scan_in[38:0]``, ``scan_out[38:0]``
-     - x = 7.4 to 590.7
+     - x = 8.7 to 562.4
    * - north
      - M5
      - ``eng_row[1535:0]`` in 16 word groups, ``eng_valid[5:0]`` and ``eng_stall`` at the middle
-     - x = 26.6 to 594.2
+     - x = 31.7 to 565.6
    * - west
      - M4
      - ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``haddr``, ``hready``,
        ``hwdata`` from the south, then ``hreadyout``, ``hresp``, ``hrdata``
-     - y = 2.4 to 237.3
+     - y = 2.4 to 226.3
 
 The east edge has no pins. The north word groups follow the specification (section Crossbar and
 port registers): group w holds word w of all six ports.
@@ -82,7 +83,7 @@ timed at SS (0.63 V, 100 C), hold at SS and FF.
 Every port budget is the share of the period that lies outside the block. It counts from the
 mean arrival of the clock at the block's own registers, not from the clock pin, so the chip's
 registers at the other end must be clocked in step with the block's. The block's insertion is
-447.4 ps at SS in the 1.1 layouts of ba8b04a (mean, with 25.6 ps of skew, ``make clock-report``;
+447.4 ps at SS in release 1.1 (mean, with 25.6 ps of skew, ``make clock-report``;
 430.7 ps in 1.0), and the Liberty gives it as the clock pin's clock-tree path. The block's port
 registers stand within 16.2 ps of that mean.
 
@@ -194,7 +195,7 @@ The scan flops (``SDFHx1``) give only an inverted output, so each flop inverts t
 A chain of odd length (chains 0 to 30 and 38) delivers the complement of what was shifted in,
 and one of even length (31 to 37) delivers it true. The longest chain holds 907 flops.
 ``make scan-shift`` flushes every chain of the routed netlists, the slices' included, and
-passes on commit b61b9bd.
+passes at the release commit in both revisions.
 
 Power
 =====
@@ -220,19 +221,19 @@ that it covers, and the other rail's straps pass under it (flow/bump_sources.py,
 sign-off's power sources from the routed layout).
 
 The 3% static IR-drop limit of each rail is shared as 0.5% inside a slice and 2.5% from the
-bumps to the slice pins, both at TT with 5 mW for every codebook SRAM. In the 1.1 layouts of
-ba8b04a sign-off measured 0.21% (VDD) and 0.15% (VSS) in the slice and 2.36% and 2.30% at the
+bumps to the slice pins, both at TT with 5 mW for every codebook SRAM. In release 1.1
+sign-off measured 0.21% (VDD) and 0.15% (VSS) in the slice and 2.36% and 2.30% at the
 top (1.0: 0.20%, and 2.21% and 2.07%). The workload's power at TT is 355.0 mW, of which
 333.3 mW is in the six slices and 21.7 mW in the top's own logic (1.0: 360.8 mW).
 
 Slice placement rules
 =====================
 
-The slice abstract (``wdec_slice.lef``) is 80.622 x 161.460 um (86.292 x 172.530 um in release 1.0). Every input pin is on its
-south edge and every output pin on its north edge, all on M5. It uses M1 to M6 inside, and its
-supply pins are M6 straps. An instance may be placed N or FN (mirrored about the vertical
-axis) and in no other orientation, because the inputs must face the south strip and the rows
-the crossbar. The abstract states no SYMMETRY, so a placer must be allowed FN explicitly.
+The slice abstract (``wdec_slice.lef``) is 80.622 x 161.460 um (86.292 x 172.530 um in
+release 1.0). Every input pin is on its south edge and every output pin on its north edge,
+all on M5. It uses M1 to M6 inside, and its supply pins are M6 straps. An instance may be
+placed N or FN (mirrored about the vertical axis) and in no other orientation, because the
+inputs must face the south strip and the rows the crossbar. The abstract states no SYMMETRY, so a placer must be allowed FN explicitly.
 
 In ``wdec`` the six instances stand N in one row at a pitch of 90.7 um, with channels of 10.1 um
 (at most 12 um) and halos of 2 um east and west and 3 um north and south. The top's M7 straps
@@ -312,10 +313,9 @@ fF.
 
 ASAP7 has one set of extraction rules, so each level has one extraction of its routed layout,
 the flow's ``6_final.spef``, and its three SPEF files are copies of it. The manifest names the
-program that wrote it. In the build of commit b61b9bd it is the place-and-route tool's own
-extraction, which on the top reads the wires that cross the die up to 18 ps lighter than
-sign-off's extraction of the same layout. The top's routed repair keeps 20 ps of setup slack
-for that difference (runs/top_setup_margin.rst).
+program that wrote it: OpenROAD's extraction with the kit's rules and via resistances
+(flow/extract_rc.tcl), which gives the same SPEF as sign-off's extraction of the same layout
+(runs/top_rc_correlation.rst).
 
 The SDC files are written from constraints/L.func.sdc and constraints/L.shift.sdc on the routed
 layout, so they stand alone. Each port budget names a register clock pin near the mean clock
@@ -330,7 +330,7 @@ What the views leave out
 - The slice's Liberty is a view of the slice at its pins and leaves out its internal paths.
   The top's Liberty leaves out the paths inside the top and inside the slices in turn. Flat
   timing of the top with the slices' own netlists and parasitics (``make flat-timing``) gave
-  +1.2 ps of setup at SS and +4.2 ps of hold at FF in func mode.
+  +2.2 ps of setup at SS and +5.4 ps of hold at FF in func mode, in both revisions.
 - The Liberty files model the func mode only. ``scan_en`` is held at 0 there and has no arcs,
   and the shift mode is given by the shift SDC alone. ``htrans[0]`` has no arcs, because the
   slave reads only ``htrans[1]``.
@@ -342,21 +342,17 @@ What the views leave out
 Open items
 ==========
 
-These stand open at release 1.0 (commit 546a8ad), in both revisions. The layouts that follow it on
-the main branch, for release 1.1, have the open items that the README lists:
+These stand open at release 1.1 (commit 3b71179), in both revisions:
 
-- **Slice utilization.** The slice's standard-cell utilization is about 26% against the 56%
-  target, because the two columns of four SRAMs set the 1:2 outline (signoff/pending).
-- **Deck windows.** The DRC deck ran on a sample of windows.
-
-  - The slice: 95 of 162 windows over eight further draws of the base; 67 unread, 53 of them
-    over the SRAMs.
-  - The top: 288 of 1,440 windows in each sign-off run (runs/deck_windows.rst).
-
+- **Slice utilization.** The slice's standard-cell utilization over the core less the SRAMs
+  and their halos is 40.1% for the synthesized and 50.2% for the placed cells, against the 56%
+  target. The south strip, which holds the tile storage and the rotating register at the
+  placement density, sets the die (runs/slice_outline.rst, signoff/pending).
+- **Deck windows.** The DRC deck ran on a sample of windows in each release run: 36 of the
+  slice's 136 and 267 of the top's 1,334 (runs/deck_windows.rst for how the windows are drawn).
 - **SRAM views.** The SRAM's typical-only views make every figure through it an estimate.
 - **Crossing assertions.** They run only under ``make crossing-checks``, because sign-off's
   bench check allows no binds into the design.
-- **Top closure.** The top's timing closure is sensitive to small changes in the slice's
-  views: views that differed by under 2 ps moved its repair at global route from -9 to
-  -176 ps. A changed slice therefore needs the top's sign-off again on its new views, as the
-  ECO revision had.
+- **Top closure.** The top's setup margin is 2.5 ps at SS, and its closure is sensitive to
+  small changes in the slice's views and in the grid: a changed slice needs the top's
+  sign-off again on its new views, as the ECO revision had.

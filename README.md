@@ -30,34 +30,29 @@ slice outline trials.
 `make signoff-all` and `make release` on an empty build folder, as runs/release_1_0.rst
 describes.
 
-**Release 1.1 is not released.** The main branch holds its layouts: a smaller slice with three
-SRAM columns (runs/slice_outline.rst) and a top laid out again on it, with the hold padding
-removed at its causes (runs/area_recovery.rst). The RTL and the testbench are those of 1.0.
+**Release 1.1 is commit 3b71179.** It is signed off at both levels in both revisions
+(runs/release_1_1.rst). Its layouts are a smaller slice with three SRAM columns
+(runs/slice_outline.rst) and a top laid out again on it, with the hold padding removed at its
+causes (runs/area_recovery.rst). The RTL and the testbench are those of 1.0.
 
-`make signoff-all` ran in one piece on a clean clone of ba8b04a (159 min at THREADS=8). All four
-configurations gave SIGNOFF PASS: the slice, the top, the ECO 1 slice and the ECO 2 top
-(runs/top_ir_and_deck.rst). The run exited with an error for one reason: the top's own clock
-report failed at SS, in the base and the ECO 2 top. That report estimated the slices' registers
-from their views and put the top's own registers 30.5 ps after them, against 30.
+On one clean clone of 3b71179, with an empty build folder, THREADS=8 and the locked
+specification beside it, these ran one after the other:
 
-The report now measures the slices' registers in their routed netlists (752d52b) and reads
-+9.8 ps. This was run on the same builds, not inside a one-piece run. `make handoff` wrote both
-revisions from those builds at be5451c, and its checks passed (22 and 30 files, each with a
-checksum manifest). `make release` then ran at be5451c on the same builds and gave SIGNOFF PASS
-with the release bars at all four configurations (136 min; excerpts in
-runs/excerpts/release_bars_be5451c/). Because the builds and the sign-off records come from
-ba8b04a and the release-bar runs from be5451c, the release still needs one clean clone at one
-commit for both:
+- `make signoff-all`, in one piece: 153 min, exit 0. SIGNOFF PASS at the slice, the top, the
+  ECO 1 slice and the ECO 2 top, and every own script passed. The record it wrote is the
+  committed runs/signoff.csv, byte for byte.
+- `make release`: 130 min, SIGNOFF PASS with the release bars at all four configurations.
+- `make handoff`: both revisions written and checked (22 and 30 files, with checksum
+  manifests).
 
-- `make signoff-all` in one piece, which now includes the measured clock report;
-- `make release` and `make handoff` on its builds, and the excerpts of those reports.
+Excerpts of the four release reports are in runs/excerpts/ (`make excerpts`).
 
 ## Targets and results
 
-The 1.1 figures come from `make signoff-all` on a clean clone of commit ba8b04a (THREADS=8, an
-empty build folder), whose sign-off runs wrote runs/signoff.csv. The own scripts ran in the same
-run, except the top's clock balance, which the measuring report of 752d52b read on those builds.
-The 1.0 figures are the release runs of 546a8ad.
+The 1.1 figures come from the one-piece `make signoff-all` at the release commit 3b71179
+(runs/release_1_1.rst), whose sign-off runs wrote runs/signoff.csv and whose own scripts
+measured the rest; the release runs that followed read the same figures. The 1.0 figures are
+the release runs of 546a8ad.
 
 | target | limit | slice 1.0 | slice 1.1 | top 1.0 | top 1.1 | run (1.1) |
 |---|---|---|---|---|---|---|
@@ -73,28 +68,29 @@ The 1.0 figures are the release runs of 546a8ad.
 | SLVT share | at most 32% | 26.4% | 26.6% | 27.7% | 18.3% | own script `make slvt-share` |
 | clock skew at SS | reported | 14.3 ps | 17.1 ps | 30.8 ps | 25.6 ps | own script `make clock-report` |
 | port registers from the mean at SS | at most 30 ps | 8.5 ps | 8.0 ps | 19.4 ps | 16.2 ps | own script `make clock-report` |
-| own registers against the slices' at SS | at most 30 ps | | | passed (view estimate) | +9.8 ps measured (+30.5 by the view estimate) | own script `make clock-report` |
+| own registers against the slices' at SS | at most 30 ps | | | passed (view estimate) | +9.8 ps, measured | own script `make clock-report` |
 | scan shift, every chain | passes | 5 chains | 5 chains | 39 chains | 39 chains | own script `make scan-shift` |
 | four-state reset, every order | no control output unknown | passes | passes | passes | passes | own script `make reset-x` |
 | equivalence | proved | proved | proved | proved | proved | `make equivalence` |
 | ECO cells added / moved / removed | at most 150 added or moved a level | 33 / 0 / 0 | 34 / 0 / 0 | 57 / 0 / 25 | 64 / 0 / 26 | `make eco-count` (ECO 1 slice, ECO 2 top) |
 | ECO equivalence, to the ECO RTL and to the base outside the change | proved | proved | proved | proved | proved | `make eco-equivalence eco-base-equivalence` |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
-| mutants, general and control (own bench) | 85%, 70% | 100%, 90% | 100%, 90% (release-bar run) | 93.3%, 95% | 96.7%, 95% | sign-off |
+| mutants, general and control (own bench) | 85%, 70% | 100%, 90% | 100%, 90% in the release run; 100%, 85% in the recording run | 93.3%, 95% | 93.3%, 95% | sign-off |
 | utilization, synthesized / placed (core less SRAMs and halos) | 56% | 28.7% / 39.0% | 40.1% / 50.2% (open) | | | `make check-floorplan` |
 | placed cells | | 18,741 | 16,293 | 50,364 | 44,881 | sign-off |
 | hold buffers | | 3,145 | 139 | 7,119 | 2,603 | `flow/cell_breakdown.py` |
 | repeaters | | 675 | 1,248 | 22,703 | 21,060 | `flow/cell_breakdown.py` |
 | die area | 14,950 and 146,000 um2 | 14,888 um2 | 13,017 um2 | 143,893 um2 | 130,754 um2 | sign-off goals |
-| sign-off verdict | SIGNOFF PASS | PASS (release) | PASS | PASS (release) | PASS | sign-off with `--record` |
-| ECO revision verdict | SIGNOFF PASS | PASS (release) | ECO 1 slice PASS | PASS (release) | ECO 2 top PASS | sign-off with `--record` |
+| sign-off verdict | SIGNOFF PASS | PASS (release) | PASS (release) | PASS (release) | PASS (release) | sign-off with `--record`, then `--release` |
+| ECO revision verdict | SIGNOFF PASS | PASS (release) | ECO 1 slice PASS (release) | PASS (release) | ECO 2 top PASS (release) | sign-off with `--record`, then `--release` |
 
 In the ECO revision, the ECO 1 slice keeps +22.4 ps setup at SS and +6.0 ps hold at FF, and the
 ECO 2 top +2.5 ps and +5.4 ps, with an IR drop of 2.37% VDD and 2.30% VSS and 355.32 mW at TT.
 
 The block's hold buffers, six slices counted, fall from 25,989 to 3,437, and its placed cells
-from 162,810 to 142,639. Register-to-register padding falls to 6.9% of 1.0's in the slice and
-5.1% at the top (runs/area_recovery.rst, on the build of 053325d). The 1.0 utilization is
+from 162,810 to 142,639. Padding driven by registers falls to 6.9% of 1.0's in the slice and
+5.2% at the top, and with the logic between registers to 8.1% and 10.3%, inside the plan's
+quarter (flow/hold_groups.py on the release build, runs/release_1_1.rst). The 1.0 utilization is
 restated on the basis above; 1.0's documents gave 26% on synthesized cells over the core less
 the SRAMs alone.
 
@@ -109,12 +105,9 @@ What stays open or unchecked for 1.1:
 - **Top closure.** The top's setup margin is 2.5 ps at SS, and the same flow gave between -1.9
   and +3.4 ps on slice views that differed only in scan order. Moving the top's M7 straps or the
   slice's M5 straps changed the top's placement and tree, and its flow ended at -94 and -58 ps.
-- **Release runs.** `make signoff-all` in one piece and `make release` at one release commit
-  have not run; each passed on builds of a commit that differs only in the clock report.
-- **Lock comparison in those runs.** The clone that ran them had no copy of the locked
-  specification beside it, so sign-off's lock check compared nothing there (N/A in every
-  verdict line). CI's clones had it, and the lock check passed there (3 of 3 items, at 68ad3b3
-  and 8e2ed7b). The release run must be made where the lock check can compare.
+- **Untraced change.** The released top is not the layout of 053325d: 44,881 placed cells
+  against 44,619, and +2.5 ps at SS against +2.9 ps. Which change since then moved it was not
+  traced (runs/top_ir_and_deck.rst).
 - **Carried from 1.0:** the deck reads sampled windows; the SRAM has typical views only, so paths
   through it and its power are estimates; mutant survivors are listed in runs/mutants.rst.
 
@@ -133,7 +126,7 @@ specification of both is in doc/plan.rst (section ECO revisions) and doc/interfa
 - doc/interface.rst: ports, registers and the outcome where requests meet
 - doc/integration.rst: the block as the chip sees it, both revisions, and the hand-off views
 - doc/design_review.rst: the review findings and the runs that cover them
-- runs/: the run table (runs.csv), the sign-off figures (signoff.csv), run records, and excerpts of the release sign-off reports (runs/excerpts/, written by `make excerpts`: release 1.0's, and in release_bars_be5451c/ the 1.1 release-bar runs)
+- runs/: the run table (runs.csv), the sign-off figures (signoff.csv), run records, and excerpts of the release 1.1 sign-off reports (runs/excerpts/, written by `make excerpts`; release 1.0's are at its commit)
 - tools/README.rst: the tools behind each step and their versions
 
 ## Building and testing
@@ -143,8 +136,9 @@ The test command, which CI runs, is
     make ci
 
 On a clean clone of the 1.1 layouts it took 20.4 min (commit df07787), 25.9 min (commit
-ef86de6, beside a sign-off run) and 37 min (commit ba8b04a, beside `make signoff-all`), against
-an aim of 30.
+ef86de6, beside a sign-off run), 37 min (commit ba8b04a, beside `make signoff-all`) and
+40.4 min when it last checked the main branch (commit 3b71179), against an aim of 30 and a
+bound of 45.
 
 It runs the model's unit tests, the sign-off's design and testbench checks at both levels, the
 crossing assertions over every testbench run, each ECO revision's testbench on its RTL and the
