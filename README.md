@@ -16,12 +16,12 @@ layouts.
 
 ![top placement by unit](doc/images/wdec.png)
 
-The routed top of the second release's layouts (571.8 x 228.7 um) by unit: six slices in a
-row, the crossbar along the north edge (green), ingress and tile buffer (blue) and dispatch and
-load bus (orange) along the south edge, and the AHB slave and crossings in the west column
-(red). doc/images/ also holds the slice by lane, both clock trees and both global-route
-congestion maps (`make pictures`, from the build of ba8b04a), and doc/images/outline/ the three
-slice outline trials.
+The routed top of release 1.1 (571.8 x 228.7 um) by unit: six slices in a row, the crossbar
+along the north edge (green), ingress and tile buffer (blue) and dispatch and load bus (orange)
+along the south edge, and the AHB slave and crossings in the west column (red). doc/images/ also
+holds the slice by lane, both clock trees and both global-route congestion maps (`make
+pictures`, from the build of ba8b04a, whose four GDS files are bit-identical to the release
+build of 3b71179), and doc/images/outline/ the three slice outline trials.
 
 ## Releases
 
