@@ -28,6 +28,7 @@ ASYNC_INPUTS ?=
 export SOUTH_STRIP NORTH_STRIP WEST_COLUMN CHANNEL PLACE_DENSITY SCAN_PLAN ASYNC_INPUTS SRAM_COLUMNS PLACED_GROWTH
 export CTS_MAX_SKEW CTS_OPTIONS GATE_SPAN SRAM_CLOCK_LEAD PORT_CLOCK_PAD PORT_CLOCK_PAD_LEAST HOLD_MARGIN
 export CLOCK MAX_PORT_SKEW LEAD_LEAST LEAD_MOST MAX_BALANCE
+export STORAGE_GROWTH STORAGE_DENSITY OTHER_DENSITY SOURCE_REGISTERS SOURCE_DENSITY SOURCE_HEIGHT
 export SETUP_MARGIN SLVT_GOAL SLVT_STEPS FINAL_INPUT RC_MARGIN OPENROAD
 export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
@@ -59,7 +60,10 @@ $(B)/1_synth.v: $(B)/1_synth.stamp
 $(B)/2_1_floorplan.stamp: $(B)/1_synth.v FORCE
 	@$(STAMP) $@ $(B)/1_synth.v flow/floorplan.tcl $(wildcard flow/floorplan*.py) \
 		flow/libraries.tcl flow/pdn_$(LEVEL).tcl flow/$(LEVEL).mk constraints/$(LEVEL).func.sdc \
-		SRAM_COLUMNS="$(SRAM_COLUMNS)" PLACED_GROWTH=$(PLACED_GROWTH)
+		flow/unit_groups.tcl SRAM_COLUMNS="$(SRAM_COLUMNS)" PLACED_GROWTH=$(PLACED_GROWTH) \
+		CORE_UTILIZATION=$(CORE_UTILIZATION) STORAGE_GROWTH=$(STORAGE_GROWTH) STORAGE_DENSITY=$(STORAGE_DENSITY) \
+		OTHER_DENSITY=$(OTHER_DENSITY) SOURCE_REGISTERS="$(SOURCE_REGISTERS)" SOURCE_DENSITY=$(SOURCE_DENSITY) \
+		SOURCE_HEIGHT=$(SOURCE_HEIGHT)
 
 $(B)/2_1_floorplan.odb: $(B)/2_1_floorplan.stamp
 	$(PNR) -log $(B)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
@@ -71,7 +75,7 @@ $(B)/2_2_scan_swap.odb: $(B)/2_2_scan_swap.stamp
 	$(PNR) -log $(B)/2_2_scan_swap.log flow/scan_swap.tcl > /dev/null
 
 $(B)/3_1_global_place.stamp: $(B)/2_2_scan_swap.odb FORCE
-	@$(STAMP) $@ $(B)/2_2_scan_swap.odb flow/global_place.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(B)/2_2_scan_swap.odb flow/global_place.tcl flow/place_regions.tcl flow/unit_groups.tcl $(STAGE_COMMON)
 
 $(B)/3_1_global_place.odb: $(B)/3_1_global_place.stamp
 	$(PNR) -log $(B)/3_1_global_place.log flow/global_place.tcl > /dev/null
@@ -83,7 +87,7 @@ $(B)/3_2_scan_stitch.odb: $(B)/3_2_scan_stitch.stamp
 	$(PNR) -log $(B)/3_2_scan_stitch.log flow/scan_stitch.tcl > /dev/null
 
 $(B)/3_3_place.stamp: $(B)/3_2_scan_stitch.odb FORCE
-	@$(STAMP) $@ $(B)/3_2_scan_stitch.odb flow/detail_place.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(B)/3_2_scan_stitch.odb flow/detail_place.tcl flow/load_pins.tcl $(STAGE_COMMON)
 
 $(B)/3_3_place.odb: $(B)/3_3_place.stamp
 	$(PNR) -log $(B)/3_3_place.log flow/detail_place.tcl > /dev/null
@@ -99,7 +103,7 @@ $(B)/4_1_cts.odb: $(B)/4_1_cts.stamp
 	@grep -A2 "^clock tree timing" $(B)/4_1_cts.log
 
 $(B)/5_1_grt.stamp: $(B)/4_1_cts.odb FORCE
-	@$(STAMP) $@ $(B)/4_1_cts.odb flow/global_route.tcl $(STAGE_COMMON) HOLD_MARGIN=$(HOLD_MARGIN)
+	@$(STAMP) $@ $(B)/4_1_cts.odb flow/global_route.tcl flow/load_pins.tcl $(STAGE_COMMON) HOLD_MARGIN=$(HOLD_MARGIN)
 
 $(B)/5_1_grt.odb: $(B)/5_1_grt.stamp
 	$(PNR) -log $(B)/5_1_grt.log flow/global_route.tcl > /dev/null
@@ -137,7 +141,7 @@ $(B)/5_4_rc.odb: $(B)/5_4_rc.stamp
 
 # fill, the DEF that sign-off reads, the netlist and the parasitics
 $(B)/6_final.stamp: $(B)/$(FINAL_INPUT).odb FORCE
-	@$(STAMP) $@ $(B)/$(FINAL_INPUT).odb flow/finish.tcl $(RC_EXTRACTION) $(STAGE_COMMON)
+	@$(STAMP) $@ $(B)/$(FINAL_INPUT).odb flow/finish.tcl flow/load_pins.tcl $(RC_EXTRACTION) $(STAGE_COMMON)
 
 $(B)/6_final.odb: $(B)/6_final.stamp
 	$(PNR) -log $(B)/6_final.log flow/finish.tcl > /dev/null
@@ -330,3 +334,4 @@ include project.mk
 -include eco/eco.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/outline_attempts.mk

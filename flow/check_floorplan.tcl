@@ -99,6 +99,7 @@ if {$level eq "wdec_slice"} {
     result [expr {100.0 * $placed_area / $free <= 75.0}] placed_utilization \
         "placed cells [format %.1f [expr {100.0 * $placed_area / $free}]]% of the free core, at most 75%"
     print_regions $table
+    print_storage_region $block $::env(BUILD_DIR)/2_1_regions.tcl
 } else {
     set ratio [expr {$die_width / $die_height}]
     result [expr {$ratio >= 2.5 && $ratio <= 3.5}] aspect "width over height [format %.3f $ratio], target 2.5 to 3.5"

@@ -35,6 +35,10 @@ foreach corner {ss ff} {
           hold wns [format %.1f [worst_slack -min -corner $corner]] ps\
           tns [format %.1f [total_negative_slack -min -corner $corner]] ps"
 }
+if {$::env(LEVEL) eq "wdec_slice"} {
+    source flow/load_pins.tcl
+    load_pin_report "load pins, final"
+}
 report_design_area
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {fanout cap slew} > $build/6_final_setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 > $build/6_final_hold_ff.rpt

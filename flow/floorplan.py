@@ -35,6 +35,9 @@ def read_netlist(path):
                      "width": float(fields[3]), "height": float(fields[4])})
             elif fields[0] == "cell_area":
                 netlist["cell_area"] = float(fields[1])
+            elif fields[0] == "source_area":
+                netlist["source_area"] = float(fields[1])
+                netlist["source_count"] = int(fields[2])
             elif fields[0] == "group_area":
                 netlist["groups"][fields[1]] = float(fields[2])
             elif fields[0] == "port":
@@ -96,7 +99,9 @@ def write(path, lines):
 
 
 def slice_floorplan(netlist, settings):
-    if settings.get("SRAM_COLUMNS"):
+    if settings.get("SRAM_COLUMNS") and settings.get("STORAGE_DENSITY"):
+        die, core, outline, macros = region_floorplan(netlist, settings, parse_columns(settings["SRAM_COLUMNS"]))
+    elif settings.get("SRAM_COLUMNS"):
         die, core, outline, macros = column_floorplan(netlist, settings, parse_columns(settings["SRAM_COLUMNS"]))
     else:
         die, core, outline, macros = two_column_floorplan(netlist, settings)
@@ -325,11 +330,142 @@ def column_floorplan(netlist, settings, columns):
     return die, core, outline, macros
 
 
+def sram_blocked(columns, sram_width, sram_height, halo, halo_x):
+    """Core area that the SRAMs and their halos take; outer columns lose their halo outside the
+    core, and the SRAMs of a column share their halos."""
+    area = 0.0
+    count = len(columns)
+    for index, column in enumerate(columns):
+        width = sram_width + halo_x * (1 if index in (0, count - 1) else 2)
+        runs, length = [], 0
+        for slot in column + [None]:
+            if slot is None:
+                if length:
+                    runs.append(length)
+                length = 0
+            else:
+                length += 1
+        area += sum(width * (n * sram_height + (n - 1) * MACRO_GAP + 2 * halo) for n in runs)
+    return area
+
+
+def region_floorplan(netlist, settings, columns):
+    """SRAM columns over a south strip that, with the empty slots at the columns' south ends,
+    forms the tile storage's placement region.
+
+    The die is the smallest of the aspect whose core less the SRAMs and their halos holds the
+    placed cells at the utilization. The region is sized for the tile storage (the tile buffer
+    and the window) at STORAGE_DENSITY: its synthesized area times STORAGE_GROWTH, the growth
+    of those units from synthesis to the routed slice. The SRAM columns stand on the strip, and
+    the north strip takes what is left of the core's height."""
+    aspect = settings["ASPECT"]
+    halo = settings["MACRO_HALO"]
+    halo_x = settings.get("MACRO_HALO_X", halo)
+    growth = settings["PLACED_GROWTH"]
+    storage_growth = settings["STORAGE_GROWTH"]
+    storage_density = settings["STORAGE_DENSITY"]
+    density = settings["PLACE_DENSITY"]
+    utilization = settings["CORE_UTILIZATION"] / 100.0
+    srams = {instance_index(macro["name"], "lane"): macro
+             for macro in netlist["macros"] if macro["master"].startswith("fakeram")}
+    lanes = sorted(lane for column in columns for lane, _ in filter(None, column))
+    if lanes != sorted(srams):
+        raise SystemExit(f"SRAM columns hold lanes {lanes}, the netlist has {sorted(srams)}")
+    for column in columns:
+        if None in column[1:]:
+            raise SystemExit("an empty SRAM slot may stand only at a column's south end here")
+    sram_width = srams[lanes[0]]["width"]
+    sram_height = srams[lanes[0]]["height"]
+    rows = max(len(column) for column in columns)
+    span = rows * sram_height + (rows - 1) * MACRO_GAP
+    count = len(columns)
+    groups = netlist["groups"]
+    if not groups:
+        raise SystemExit("the netlist query gave no cell area by group")
+
+    placed_all = growth * netlist["cell_area"]
+    storage = storage_growth * (groups["tile"] + groups["window"])
+    north_cells = growth * (groups["row"] + groups["ports"])
+    region_need = storage / storage_density
+    # a density plan by region: the cells outside the region at their own density, where given
+    other_density = settings.get("OTHER_DENSITY")
+    need = region_need + (placed_all - storage) / other_density if other_density else placed_all / utilization
+    slot_height = sram_height + MACRO_GAP
+    south_slots = [index for index, column in enumerate(columns) if column[0] is None]
+
+    def layout(core_width):
+        core_height = snap(aspect * (core_width + 2 * MARGIN) - 2 * MARGIN, ROW_HEIGHT)
+        pitch = (core_width - sram_width) / (count - 1)
+        xs = [0.0 if index == 0 else core_width - sram_width if index == count - 1 else
+              round(on_grid(MARGIN + index * pitch, SITE_WIDTH, MARGIN) - MARGIN, 4) for index in range(count)]
+        slots = [(max(0.0, xs[index] - halo_x), min(core_width, xs[index] + sram_width + halo_x))
+                 for index in south_slots]
+        slot_area = sum((x1 - x0) * slot_height for x0, x1 in slots)
+        # the strip in whole rows, and the SRAMs on the first row above it and its halo
+        south = snap(max(2 * ROW_HEIGHT, (region_need - slot_area) / core_width), ROW_HEIGHT)
+        bottom = snap(south + halo, ROW_HEIGHT)
+        south = round(bottom - halo, 4)
+        north = round(core_height - bottom - span - halo, 4)
+        free = core_width * core_height - sram_blocked(columns, sram_width, sram_height, halo, halo_x)
+        return core_height, xs, slots, south, north, free
+
+    core_width = count * sram_width + 2 * (count - 1) * halo_x
+    while True:
+        core_width = snap(core_width + SITE_WIDTH, SITE_WIDTH)
+        core_height, xs, slots, south, north, free = layout(core_width)
+        if free >= need and north * core_width >= north_cells / density and north >= 2 * ROW_HEIGHT:
+            break
+    channel = (core_width - count * sram_width) / (count - 1) - 2 * halo_x
+    region_boxes = [(0.0, 0.0, core_width, south)] + \
+        [(x0, south, x1, south + slot_height) for x0, x1 in slots]
+    region_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in region_boxes)
+    rest = free - region_area
+    print(f"floorplan: core {core_width} x {core_height} um, {count} SRAM columns of at most {rows}, "
+          f"channels {channel:.2f} um of cells, strips {south:.2f} um south and {north:.2f} um north "
+          f"without the halos")
+    print(f"floorplan: placed cells {placed_all:.1f} um2 (growth {growth}) over {free:.1f} um2 free "
+          f"({100 * placed_all / free:.1f}%)")
+    print(f"floorplan: tile storage {storage:.1f} um2 (growth {storage_growth}) in a region of "
+          f"{region_area:.1f} um2 ({100 * storage / region_area:.1f}%, sized at {storage_density}), "
+          f"south strip and {len(slots)} empty slots")
+    print(f"floorplan: other cells {placed_all - storage:.1f} um2 over the {rest:.1f} um2 outside it "
+          f"({100 * (placed_all - storage) / rest:.1f}%)")
+
+    die = (0.0, 0.0, round(core_width + 2 * MARGIN, 4), round(core_height + 2 * MARGIN, 4))
+    core = (MARGIN, MARGIN, round(MARGIN + core_width, 4), round(MARGIN + core_height, 4))
+    boxes = " ".join("{" + " ".join(str(round(value + MARGIN, 4)) for value in box) + "}"
+                     for box in region_boxes)
+    outline = [
+        f"initialize_floorplan -site asap7sc7p5t -die_area {{{' '.join(map(str, die))}}} "
+        f"-core_area {{{' '.join(map(str, core))}}}",
+        "set floorplan_bound regions",
+    ]
+    settings["regions"] = [f"set storage_region {{{boxes}}}",
+                           f"set storage_density {storage_density}"]
+
+    bottom = round(core[1] + south + halo, 4)
+    macros = []
+    for index, column in enumerate(columns):
+        for row, slot in enumerate(column):
+            if slot is None:
+                continue
+            lane, facing = slot
+            if (index == 0 and facing == "W") or (index == count - 1 and facing == "E"):
+                raise SystemExit(f"lane {lane} faces the core edge")
+            y = round(bottom + row * (sram_height + MACRO_GAP), 4)
+            orient = "MY" if facing == "E" else "R0"
+            macros.append(f"place_macro -macro_name {{{srams[lane]['name']}}} "
+                          f"-location {{{round(xs[index] + MARGIN, 4)} {y}}} -orientation {orient}")
+    macros.append(f"set macro_halo {halo}")
+    return die, core, outline, macros
+
+
 def main():
     level, netlist_path, build = sys.argv[1:4]
     netlist = read_netlist(netlist_path)
     settings = {key: float(os.environ[key]) for key in
-                ("CORE_UTILIZATION", "ASPECT", "MACRO_HALO", "MACRO_HALO_X", "PLACED_GROWTH", "PLACE_DENSITY")
+                ("CORE_UTILIZATION", "ASPECT", "MACRO_HALO", "MACRO_HALO_X", "PLACED_GROWTH", "PLACE_DENSITY",
+                 "STORAGE_GROWTH", "STORAGE_DENSITY", "OTHER_DENSITY", "SOURCE_DENSITY", "SOURCE_HEIGHT")
                 if os.environ.get(key)}
     settings["SRAM_COLUMNS"] = os.environ.get("SRAM_COLUMNS", "")
     if level == "wdec_slice":
@@ -340,6 +476,9 @@ def main():
     write(os.path.join(build, "2_1_outline.tcl"), outline)
     write(os.path.join(build, "2_1_macros.tcl"), macros)
     write(os.path.join(build, "2_1_pins.tcl"), pins)
+    # the tile storage's placement region, empty where the floorplan has none
+    write(os.path.join(build, "2_1_regions.tcl"), settings.get("regions", ["set storage_region {}"]) +
+          settings.get("top_regions", []))
 
 
 if __name__ == "__main__":

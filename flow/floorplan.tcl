@@ -23,60 +23,32 @@ foreach inst [$block getInsts] {
 }
 puts $query "cell_area\t$cell_area"
 
-# cell area by unit of the slice: a register keeps its hierarchy, and a flattened cell takes the
-# unit of the cells it drives, nearest first
+# cell area by unit of the slice (flow/unit_groups.tcl)
 if {$::env(LEVEL) eq "wdec_slice"} {
-    set group [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set name [$inst getName]
-        if {[string match u_tile_buffer.* $name]} {
-            dict set group $name tile
-        } elseif {[string match u_window.* $name]} {
-            dict set group $name window
-        } elseif {[string match u_row.* $name]} {
-            dict set group $name row
-        } elseif {[string first . $name] > 0} {
-            dict set group $name lanes
-        }
-    }
-    for {set pass 0} {$pass < 30} {incr pass} {
-        set found {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[dict exists $group $name] || [[$inst getMaster] isBlock]} continue
-            set counts [dict create]
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-                foreach sink [[$iterm getNet] getITerms] {
-                    set sink_name [[$sink getInst] getName]
-                    if {[dict exists $group $sink_name]} {
-                        dict incr counts [dict get $group $sink_name]
-                    }
-                }
-            }
-            if {[dict size $counts] > 0} {
-                set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-                lappend found $name $best
-            }
-        }
-        if {[llength $found] == 0} break
-        foreach {name best} $found {
-            dict set group $name $best
-        }
-    }
-    set areas [dict create tile 0.0 window 0.0 row 0.0 lanes 0.0 ports 0.0]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        set name [$inst getName]
-        set kind [expr {[dict exists $group $name] ? [dict get $group $name] : "ports"}]
-        dict set areas $kind [expr {[dict get $areas $kind] + \
-            [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-    dict for {kind area} $areas {
+    source flow/unit_groups.tcl
+    dict for {kind area} [unit_areas $block [unit_groups $block]] {
         puts $query "group_area\t$kind\t$area"
     }
+}
+# area of the top's source registers that the floorplan gives a region of their own
+if {[info exists ::env(SOURCE_REGISTERS)] && $::env(SOURCE_REGISTERS) ne ""} {
+    set source_area 0.0
+    set source_count 0
+    foreach inst [$block getInsts] {
+        foreach pattern $::env(SOURCE_REGISTERS) {
+            if {[string match $pattern [$inst getName]]} {
+                set master [$inst getMaster]
+                set source_area [expr {$source_area + [ord::dbu_to_microns [$master getWidth]] * \
+                    [ord::dbu_to_microns [$master getHeight]]}]
+                incr source_count
+                break
+            }
+        }
+    }
+    if {!$source_count} {
+        error "no instance matches SOURCE_REGISTERS"
+    }
+    puts $query "source_area\t$source_area\t$source_count"
 }
 foreach bterm [$block getBTerms] {
     puts $query "port\t[$bterm getName]\t[$bterm getIoType]\t[$bterm getSigType]"

@@ -57,6 +57,19 @@ def top_floorplan(netlist, settings):
         macros.append(f"place_macro -macro_name {{{macro['name']}}} -location {{{x} {slice_bottom}}} "
                       f"-orientation R0 -exact")
 
+    # the load bus's and the codebook word's source registers in a region at the middle of the
+    # row, just south of the slices' load pins, so that the farthest pin is half the row away;
+    # its width holds their synthesized area at SOURCE_DENSITY in a band SOURCE_HEIGHT high
+    if netlist.get("source_area"):
+        height = settings["SOURCE_HEIGHT"]
+        width = netlist["source_area"] / settings["SOURCE_DENSITY"] / height
+        middle = (spans[0][0] + spans[-1][1]) / 2
+        top = slice_bottom - halo
+        box = (round(middle - width / 2, 4), round(top - height, 4), round(middle + width / 2, 4), round(top, 4))
+        settings["top_regions"] = [f"set source_region {{{{{' '.join(map(str, box))}}}}}"]
+        print(f"floorplan: {netlist['source_count']} source registers, {netlist['source_area']:.1f} um2, in "
+              f"{width:.1f} x {height} um at x {middle:.1f} um")
+
     groups = {}
     for port in netlist["ports"]:
         if port["use"] in ("POWER", "GROUND"):

@@ -1,7 +1,14 @@
 # IR drop of the top's grid alone: the routed top with its grid drawn again from GRID_SCRIPT, each
 # slice taking SLICE_WATTS at its M6 pins and the top's own cells none, fed from the bump points
 # that flow/bump_sources.py finds on the new M9 straps. Sign-off's layer resistances are the kit's.
-read_db $::env(TRIAL_ODB)
+# the layout as a database, or as a DEF with the LEFs of flow/lefs.tcl, for a tool that cannot
+# read the place-and-route tool's database
+if {[info exists ::env(TRIAL_DEF)]} {
+    source flow/lefs.tcl
+    read_def $::env(TRIAL_DEF)
+} else {
+    read_db $::env(TRIAL_ODB)
+}
 pdngen -ripup
 source $::env(GRID_SCRIPT)
 pdngen

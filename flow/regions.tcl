@@ -99,17 +99,72 @@ proc region_table {block halo halo_x} {
     return $table
 }
 
+# each region's placed density, and whether it lies above the global placement density
 proc print_regions {table} {
     set free 0.0
     set cells 0.0
-    puts [format "%-10s %-30s %10s %10s %7s" region "box, um" "free, um2" "cells, um2" "util"]
+    set density $::env(PLACE_DENSITY)
+    puts [format "%-10s %-30s %10s %10s %7s  %s" region "box, um" "free, um2" "cells, um2" "util" "against $density"]
     foreach region $table {
         lassign $region name x0 y0 x1 y1 area cell
         set free [expr {$free + $area}]
         set cells [expr {$cells + $cell}]
         set share [expr {$area > 0 ? [format %6.1f%% [expr {100.0 * $cell / $area}]] : "-"}]
-        puts [format "%-10s %-30s %10.1f %10.1f %7s" $name \
-            [format "%.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1] $area $cell $share]
+        set against [expr {$area > 0 ? ($cell / $area > $density ? "above" : "within") : ""}]
+        puts [format "%-10s %-30s %10.1f %10.1f %7s  %s" $name \
+            [format "%.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1] $area $cell $share $against]
     }
     puts [format "%-10s %-30s %10.1f %10.1f %6.1f%%" total "" $free $cells [expr {100.0 * $cells / $free}]]
+}
+
+# the tile storage's placement region of the floorplan (2_1_regions.tcl in the build), where the
+# floorplan drew one: the cells whose centre lies in it, all and those of the tile storage
+proc print_storage_region {block regions_file} {
+    if {![file exists $regions_file]} {
+        error "no region file $regions_file"
+    }
+    set storage_region {}
+    source $regions_file
+    if {![llength $storage_region]} {
+        puts "storage region: none in this floorplan"
+        return
+    }
+    source flow/unit_groups.tcl
+    set groups [unit_groups $block]
+    set area 0.0
+    foreach box $storage_region {
+        lassign $box x0 y0 x1 y1
+        set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set all 0.0
+    set storage 0.0
+    set outside 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[unit_physical $master] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set x [expr {([regions_um [$box xMin]] + [regions_um [$box xMax]]) / 2.0}]
+        set y [expr {([regions_um [$box yMin]] + [regions_um [$box yMax]]) / 2.0}]
+        set cell [expr {[regions_um [$master getWidth]] * [regions_um [$master getHeight]]}]
+        set name [$inst getName]
+        set own [expr {[dict exists $groups $name] && [dict get $groups $name] in {tile window}}]
+        set in 0
+        foreach box $storage_region {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                set in 1
+                break
+            }
+        }
+        if {$in} {
+            set all [expr {$all + $cell}]
+            if {$own} {
+                set storage [expr {$storage + $cell}]
+            }
+        } elseif {$own} {
+            set outside [expr {$outside + $cell}]
+        }
+    }
+    puts [format "storage region: %.1f um2, cells %.1f um2 (%.1f%%), of them tile storage %.1f um2;\
+        tile storage outside it %.1f um2" $area $all [expr {100.0 * $all / $area}] $storage $outside]
 }

@@ -19,6 +19,14 @@ NORTH_STRIP := 33
 WEST_COLUMN := 25
 CHANNEL := 10
 
+# The load bus and the codebook word fan out to all six slices, so a source register's wire
+# length is the same wherever it stands along the row, and global placement spread them from
+# end to end; the farthest slice then was nearly the whole row away. A region can hold them at
+# the middle of the row (flow/place_regions.tcl): the instance patterns, empty for none.
+SOURCE_REGISTERS ?=
+SOURCE_DENSITY := 0.5
+SOURCE_HEIGHT := 8
+
 # placement
 PLACE_DENSITY := 0.60
 

@@ -19,6 +19,15 @@ SRAM_COLUMNS ?= 0E,1E,2E/3W,4E,5E/6W,7W,-
 # padded at the top (2,837 over 2,275 um2)
 PLACED_GROWTH := 1.25
 
+# the tile storage's placement region (flow/place_regions.tcl): the density at which it is
+# sized, empty for none, and the growth of the tile buffer and the window from synthesis to the
+# routed slice (1,188.5 over 888.5 um2 in release 1.1's routed slice, flow/unit_groups.tcl)
+STORAGE_DENSITY ?=
+# a density plan by region: the cells outside the region at this density set the outline, in
+# place of CORE_UTILIZATION over all placed cells; empty for none
+OTHER_DENSITY ?=
+STORAGE_GROWTH := 1.34
+
 # placement
 PLACE_DENSITY := 0.60
 
