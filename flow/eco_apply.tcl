@@ -460,9 +460,11 @@ proc chain_ends {} {
     set ends {}
     foreach inst [$::block getInsts] {
         if {![regexp {^scan_out_buffer_(\d+)$} [$inst getName] -> index]} continue
+        # back through the buffers and inverters ahead of the scan output (the 1.2 top's fabric
+        # chain has nine) to the chain's last register
         set input [$inst findITerm A]
         set net [$input getNet]
-        for {set depth 0} {$depth < 8} {incr depth} {
+        for {set depth 0} {$depth < 64} {incr depth} {
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
@@ -470,7 +472,13 @@ proc chain_ends {} {
                 }
             }
             if {$driver eq "" || [string match SDFH* [[$driver getMaster] getName]]} break
+            if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+                error "eco: scan output $index is driven through [$driver getName], neither a buffer nor a register"
+            }
             set net [[$driver findITerm A] getNet]
+        }
+        if {$driver ne "" && ![string match SDFH* [[$driver getMaster] getName]]} {
+            error "eco: no register found within 64 cells ahead of scan output $index"
         }
         lappend ends [list $index $input $driver]
     }
