@@ -332,3 +332,59 @@ that covers it.
      - One basis for both releases: standard-cell area over the core less the SRAMs and their
        halos, for synthesized and for placed cells.
      - ``make check-floorplan`` on both releases; doc/plan.rst, section Size
+
+Review of the 56% utilization plan
+----------------------------------
+
+The plan for release 1.2, the slice at 56% of its placed cells and more setup margin on the
+top's load path, was reviewed against the requirements and release 1.1's layouts before any
+run. Each finding names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - B1
+     - A die-area goal fixed before the attempts fails valid layouts: a goal of 12,600 um2
+       leaves room for only 3.4% more placed cells than 1.1's at 56%, so a layout with a few
+       hundred more repeaters, or the best smaller slice if none reached 56%, would fail a lock
+       that cannot be mended.
+     - high
+     - The goal is tightened only to 1.1's outline (13,050 um2) before the attempts, and to the
+       kept outline after them; the floorplan check measures 56%.
+     - each attempt's die and placed utilization (runs/slice_attempts.rst); the kept slice's
+       sign-off, 11,789 um2 at 63.1% of the placed cells
+   * - B2
+     - Moving budget between the levels cannot raise the top's margin: the top is timed through
+       the slice's model, which carries the slice's delay from pin to register, so +2.5 ps
+       (flat +2.2 ps) is the margin of the whole load path. An arrangement that moves the
+       rotating register away from the load pins would pass the slice's own rule and still
+       lengthen the path.
+     - medium
+     - No budget is moved. The aim is +10 ps of flat timing at SS on the load path; each
+       attempt records the slice's setup at ``load_data`` and ``load_valid`` beside 1.1's.
+     - the attempts' load-pin setup (runs/slice_attempts.rst); the new top's flat timing at SS
+       and FF and the load path's delay by stage (runs/top_load_path.rst)
+   * - B3
+     - Fencing the empty slot for the tile storage squeezes the channel beside it: at the 56%
+       outline a channel is about 9.3 um wide, and the east lanes that used the slot would fill
+       their channel to about 85%.
+     - medium
+     - The region is sized from the tile storage's synthesized area at a stated density, the
+       SRAM columns move south by the height this frees so that the north strip takes lane
+       logic, and every channel's and strip's density is reported against 0.60.
+     - each attempt's region densities, congestion map and picture (runs/slice_attempts.rst)
+   * - B4
+     - The tile storage is 2,307 flops (two tile-buffer entries of 768, the rotating code
+       register of 512, the scale register of 256 and the port tag), not 1,536, so a region
+       sized from the tile buffer alone would be short.
+     - low
+     - The floorplan sizes the region from the synthesized area of the tile buffer and the
+       window together (888.5 um2), times their own growth to the routed slice (1.34).
+     - the floorplan script's region sizes (flow/floorplan.py; runs/slice_attempts.rst, section
+       Region sizing)

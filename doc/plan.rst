@@ -403,22 +403,30 @@ Slice
 -----
 
 The outline is a rectangle 1:2 (width to height). Eight SRAMs stand in three columns of three,
-three and two. The west column stands flush with the west core edge with its pins facing east,
-and the short column flush with the east edge with its pins facing west. The middle column's
-SRAMs face either channel, so that each of the two channels serves four lanes: lanes 0 to 3 the
-west channel, lanes 4 to 7 the east one. Each lane's hash, address, select, sign and scale logic
-stands in the channel beside its SRAM's pins. The south strip holds the tile buffers and the
-rotating register, and the north strip the row register, under its pins. The empty slot above
-the short column takes logic of the east lanes. Every input pin is on the south edge and every
-output pin on the north edge. Signals use M1 to M6, and the supply pins are M6 straps.
+two and three. The west column stands flush with the west core edge with its pins facing east,
+and the east column flush with the east edge with its pins facing west. The short middle column
+stands at the north end of its column, its lower SRAM facing the west channel and its upper one
+the east channel, so that each of the two channels serves four lanes: lanes 0 to 3 the west
+channel, lanes 4 to 7 the east one. Each lane's hash, address, select, sign and scale logic
+stands in the channel beside its SRAM's pins. The tile storage (the two tile-buffer entries, the
+rotating code register, the scale register and the port tag: 2,307 scan flops) fills the south
+strip and the empty slot under the middle column, a T under the rotating register's taps, which
+all eight lanes read. The north strip holds the row register, under its pins, and lane logic of
+the upper SRAMs. Every input pin is on the south edge and every output pin on the north edge.
+Signals use M1 to M6, and the supply pins are M6 straps.
 
-The floorplan script sizes the regions from the synthesized netlist. Standard-cell utilization
-is the cell area over the core less the SRAMs and their halos, which no cell may enter. The die
-is the smallest 1:2 outline with room for the placed cells at 56% in which each strip holds its
-own cells at the placement density of 0.60. The placed cells are the synthesized ones times 1.25,
-as measured on a routed slice of this arrangement. The strips set the die: the south strip holds
-the 1,536 flops of the tile storage and the rotating register, so the slice is 80.6 x 161.5 um and
-its placed utilization is about 50%. Three arrangements were tried (runs/slice_outline.rst).
+The floorplan script sizes the regions from the synthesized netlist, by unit. Standard-cell
+utilization is the cell area over the core less the SRAMs and their halos, which no cell may
+enter. The placed cells are the synthesized ones times 1.25, and those of the tile storage
+(888.5 um2 as synthesized) times 1.34, both as measured on release 1.1's routed slice. The plan
+has a density for each region: the tile storage's region, south strip and slot, holds its
+1,190.7 um2 at 0.75, because a flop array's nets are short and regular, and the other cells,
+the wire-bound lanes, stand at 0.56 in the rest. The die is the smallest 1:2 outline with room
+for both: 76.7 x 153.6 um, where the placed cells fill 62.5% of the free core (63.1% once
+routed), above the 56% target. During global placement the storage region is an exclusive
+fence, so that no lane logic fills the slot. Three attempts were made at this target and this
+one, the smallest, was kept (runs/slice_attempts.rst); release 1.1's arrangement and the trials
+before it are in runs/slice_outline.rst.
 
 Top
 ---
@@ -497,14 +505,17 @@ for the block before clock trees and repair, with 48 SRAMs.
 The smaller logic changes the slice's floorplan. At 56% standard-cell utilization the slice's
 core would be about 69 x 137 um, and the SRAMs alone would cover 60% of it. A column of four
 SRAMs needs about 170 um, so the first release's two columns of four set the 1:2 outline at
-86.3 x 172.5 um. The second release stands the SRAMs in three columns of three, three and two
-(section Floorplan) at 80.6 x 161.5 um. Even so the 56% target stays open: on synthesized
-cells no 1:2 outline reaches it, because 56% of them leaves too little room for the placed
-cells, and on placed cells the south strip sets the die (runs/slice_outline.rst).
+86.3 x 172.5 um; the second release stood the SRAMs in three columns at 80.6 x 161.5 um (50.2%
+of the placed cells). Release 1.2 derives the outline from the placed cells: 56% of 1.1's
+2,849.6 um2 of placed cells needs at most 5,089 um2 of free core, which with the SRAMs, halos and
+core ring of three columns is a die of about 12,400 um2 (78.7 x 157.4 um). The density plan of
+section Floorplan goes further, to 76.7 x 153.6 um (11,789 um2) at 63.1% of the routed placed
+cells. On synthesized cells it reaches 50.0%: no 1:2 outline reaches 56% on them, because the
+placed cells grow by a quarter and would not fit.
 
-The top's outline follows from the slices and the strips: six slices at a pitch of 90.7 um
-(channels of 10.1 um), a south strip of 32 um and a north strip of 33 um, and a west column
-widened from 25 to 30.3 um so that the block reaches 2.5:1, give 571.8 x 228.7 um.
+The top's outline follows from the slices and the strips: six slices at a pitch of 88.6 um
+(channels of 11.8 um between their edges), a south strip of 32 um and a north strip of 33 um,
+and a west column of 25 um, give 552.6 x 220.9 um at 2.50:1.
 
 Placed cells
 ------------

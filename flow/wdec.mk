@@ -17,13 +17,18 @@ MACRO_HALO_X := 2.0
 SOUTH_STRIP := 32
 NORTH_STRIP := 33
 WEST_COLUMN := 25
-CHANNEL := 10
+# With the 1.2 slice the row is 20 um shorter than 1.1's at 10 um channels, and the strips carry
+# the same wiring in less length. Channels near the plan's 12 um limit give back about half of
+# it. Global route of the top swung between -1.3 and -111.3 ps at SS between channels of 12.26
+# and 11.83 um, so the channel width does not decide it (runs/top_load_path.rst). The pitch is
+# rounded up to the 0.432 um grid, so 11.8 gives 11.83 um between the slices.
+CHANNEL := 11.8
 
 # The load bus and the codebook word fan out to all six slices, so a source register's wire
 # length is the same wherever it stands along the row, and global placement spread them from
 # end to end; the farthest slice then was nearly the whole row away. A region can hold them at
 # the middle of the row (flow/place_regions.tcl): the instance patterns, empty for none.
-SOURCE_REGISTERS ?=
+SOURCE_REGISTERS ?= u_dispatch.load_data_q* u_cdc_codebook.data_q*
 SOURCE_DENSITY := 0.5
 SOURCE_HEIGHT := 8
 
@@ -50,12 +55,14 @@ HOLD_MARGIN := 5
 # has room, from the most slack down
 ROUTE_ECO := flow/route_eco.tcl
 # The routed repair judges the flow's own extraction, which reads the die-crossing wires up to
-# 17 ps lighter than sign-off's and others up to 33 ps heavier, so it keeps no setup margin: the
-# next stage repairs on sign-off's parasitics instead (runs/top_rc_correlation.rst).
-SETUP_MARGIN := 0
+# 17 ps lighter than sign-off's and others up to 33 ps heavier (runs/top_rc_correlation.rst); the
+# next stage repairs on sign-off's parasitics. Both keep 12 ps of setup, so that the top reaches
+# its aim of 10 ps at SS; the routed repair then takes fewer cells back to LVT.
+SETUP_MARGIN := 12
 RC_REPAIR := 1
-# what the round's own reading of the repaired wires may differ from the next extraction (ps)
-RC_MARGIN := 2
+# the setup that the repair on sign-off's parasitics keeps (ps); in 1.1 it was 2, what the
+# round's own reading of the repaired wires may differ from the next extraction
+RC_MARGIN := 12
 SLVT_GOAL := 30
 SLVT_STEPS := 60 40 25 15
 

@@ -12,8 +12,11 @@ MAX_ROUTING_LAYER := M6
 MACRO_HALO := 2.0
 
 # SRAM columns west to east, each south to north: lane and the side its pins face, or - for an
-# empty slot; empty keeps two columns of four along the core edges
-SRAM_COLUMNS ?= 0E,1E,2E/3W,4E,5E/6W,7W,-
+# empty slot; empty keeps two columns of four along the core edges. Release 1.1 had
+# 0E,1E,2E/3W,4E,5E/6W,7W,- and no region. The short column now stands in the middle with its slot
+# at the south end, so that the tile storage forms a T under the rotating register's taps
+# (attempt 3 of runs/slice_attempts.rst).
+SRAM_COLUMNS ?= 0E,1E,2E/-,3W,4E/5W,6W,7W
 
 # placed over synthesized cell area, from the first routed three-column slice with its load bus
 # padded at the top (2,837 over 2,275 um2)
@@ -21,11 +24,14 @@ PLACED_GROWTH := 1.25
 
 # the tile storage's placement region (flow/place_regions.tcl): the density at which it is
 # sized, empty for none, and the growth of the tile buffer and the window from synthesis to the
-# routed slice (1,188.5 over 888.5 um2 in release 1.1's routed slice, flow/unit_groups.tcl)
-STORAGE_DENSITY ?=
+# routed slice (1,188.5 over 888.5 um2 in release 1.1's routed slice, flow/unit_groups.tcl).
+# The flop arrays' nets are short and regular, so their region is sized above the placement
+# density; their congestion map shows no hot spot at that fill (runs/slice_attempts.rst).
+STORAGE_DENSITY ?= 0.75
 # a density plan by region: the cells outside the region at this density set the outline, in
-# place of CORE_UTILIZATION over all placed cells; empty for none
-OTHER_DENSITY ?=
+# place of CORE_UTILIZATION over all placed cells; empty for none. The wire-bound lanes stay near
+# 56%.
+OTHER_DENSITY ?= 0.56
 STORAGE_GROWTH := 1.34
 
 # placement

@@ -52,8 +52,8 @@ multiplexer, a rotating bit the bit 32 places on), while the lanes are wire-boun
 Figures
 -------
 
-All builds at this commit's scripts with THREADS=4, from release 1.1's netlist (the RTL is
-unchanged). Setup is at SS with the slice's budgets, from the flow's own timer; utilization is
+All builds with the scripts of commit 5084a36 at THREADS=4, from release 1.1's netlist (the
+RTL is unchanged). Setup is at SS with the slice's budgets, from the flow's own timer; utilization is
 cell area over the core less the SRAMs and their halos, taps not counted.
 
 =========================================  ==============  ==============  ==============  ==============
@@ -135,7 +135,7 @@ the placed cells. All three meet the first three; 3 is the smallest (11,789 um2,
 and 4.4% below 2) and was routed and signed off first.
 
 Attempt 3's routed slice passed every sign-off check at its first run
-(``signoff run signoff/wdec_slice.toml``, build of this commit's scripts), save the comparison
+(``signoff run signoff/wdec_slice.toml`` on the THREADS=4 build above), save the comparison
 with the figures recorded for 1.1 in runs/signoff.csv, which a new layout must record again. Its
 sign-off figures: die 11,789 um2, setup +19.4 ps at SS, hold +7.4 ps at FF, 55.82 mW.
 

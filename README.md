@@ -45,7 +45,19 @@ specification beside it, these ran one after the other:
 - `make handoff`: both revisions written and checked (22 and 30 files, with checksum
   manifests).
 
-Excerpts of the four release reports are in runs/excerpts/ (`make excerpts`).
+Excerpts of the four release reports are in runs/excerpts/ (`make excerpts`). Release 1.1 is
+rebuilt from its commit as 1.0 is: `git checkout 3b71179`, then `make signoff-all` and
+`make release` on an empty build folder.
+
+**Release 1.2 is in progress; it is not signed off.** The main branch now
+builds a new slice at the 56% utilization target and a top laid out again on it. The slice is
+the third of three outline attempts (runs/slice_attempts.rst): 76.7 x 153.6 um (11,789 um2),
+with the tile storage held in a region under the middle SRAM column, its placed cells at 63.1%
+of the free core and its synthesized cells at 50.0%. Built alone at THREADS=4 it passed every
+sign-off check but the comparison with 1.1's recorded figures, which a new layout records again.
+The top holds the load bus's source registers at the middle of the row and keeps 12 ps of setup
+in its routed repairs (runs/top_load_path.rst). Until `make signoff-all` and `make release` pass
+on the new layouts, the figures below remain those of release 1.1.
 
 ## Targets and results
 
