@@ -29,6 +29,10 @@ export SOUTH_STRIP NORTH_STRIP WEST_COLUMN CHANNEL PLACE_DENSITY SCAN_PLAN ASYNC
 export CTS_MAX_SKEW CTS_OPTIONS GATE_SPAN SRAM_CLOCK_LEAD PORT_CLOCK_PAD PORT_CLOCK_PAD_LEAST HOLD_MARGIN
 export CLOCK MAX_PORT_SKEW LEAD_LEAST LEAD_MOST MAX_BALANCE
 export STORAGE_GROWTH STORAGE_DENSITY OTHER_DENSITY SOURCE_REGISTERS SOURCE_DENSITY SOURCE_HEIGHT
+BROADCAST_GROUP ?=
+BROADCAST_LEAST ?= 8
+BROADCAST_BUFFER ?= BUFx6f_ASAP7_75t_L
+export BROADCAST_GROUP BROADCAST_LEAST BROADCAST_BUFFER
 export SETUP_MARGIN SLVT_GOAL SLVT_STEPS FINAL_INPUT RC_MARGIN OPENROAD
 export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
@@ -75,7 +79,9 @@ $(B)/2_2_scan_swap.odb: $(B)/2_2_scan_swap.stamp
 	$(PNR) -log $(B)/2_2_scan_swap.log flow/scan_swap.tcl > /dev/null
 
 $(B)/3_1_global_place.stamp: $(B)/2_2_scan_swap.odb FORCE
-	@$(STAMP) $@ $(B)/2_2_scan_swap.odb flow/global_place.tcl flow/place_regions.tcl flow/unit_groups.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(B)/2_2_scan_swap.odb flow/global_place.tcl flow/place_regions.tcl flow/unit_groups.tcl \
+		flow/broadcast_buffers.tcl $(STAGE_COMMON) BROADCAST_GROUP="$(BROADCAST_GROUP)" BROADCAST_LEAST=$(BROADCAST_LEAST) \
+		BROADCAST_BUFFER=$(BROADCAST_BUFFER)
 
 $(B)/3_1_global_place.odb: $(B)/3_1_global_place.stamp
 	$(PNR) -log $(B)/3_1_global_place.log flow/global_place.tcl > /dev/null

@@ -4,6 +4,12 @@ source flow/open_stage.tcl
 # a buffer at each port, so that the level's pins see one known cell
 buffer_ports -inputs -outputs
 
+# a buffer for each group of a broadcast net's loads, where the level names the groups
+if {$::env(BROADCAST_GROUP) ne ""} {
+    source flow/broadcast_buffers.tcl
+    broadcast_buffers $::env(BROADCAST_GROUP) $::env(BROADCAST_LEAST) $::env(BROADCAST_BUFFER)
+}
+
 # the floorplan's placement regions, where it draws any
 set storage_region {}
 set source_region {}

@@ -32,6 +32,12 @@ SOURCE_REGISTERS ?= u_dispatch.load_data_q* u_cdc_codebook.data_q*
 SOURCE_DENSITY := 0.5
 SOURCE_HEIGHT := 8
 
+# The crossbar's selects from the slices' row_valid outputs each reach 256 word registers in all
+# 16 word groups across the north strip; the repairs buffered them as chains of 20 and more
+# buffers, and the top missed setup by 47 to 139 ps at SS depending on the draw. A buffer for each
+# word group, placed among its group, leaves only the trunk to the repairs (flow/broadcast_buffers.tcl).
+BROADCAST_GROUP := u_crossbar.g_group
+
 # placement
 PLACE_DENSITY := 0.60
 
