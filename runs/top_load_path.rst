@@ -50,10 +50,18 @@ Changes
   (flow/place_regions.tcl). The farthest load pin is then half the row away.
 - **Channels of 11.8 um.** The 1.2 slice is 3.9 um narrower, so at 1.1's 10 um channels the row
   is 20 um shorter and the strips, which keep 1.1's heights, carry the same wiring in less
-  length. Channels near the plan's 12 um limit give that length back.
+  length. Channels near the plan's 12 um limit give about half of that length back. The trials
+  below show that the channel width does not decide the top's closure.
 - **Setup margin of 12 ps** in both routed repair stages (``SETUP_MARGIN`` and ``RC_MARGIN``),
   where 1.1 kept 0 and 2 ps: the aim is 10 ps at SS, and the repair on sign-off's parasitics
   stops once its margin is met.
+- **A buffer for each crossbar word group on the broadcast selects.** Each slice's six
+  ``row_valid`` outputs select the words of their port in all 16 word groups: 36 nets of 258
+  loads each, spread over the whole north strip. The repairs buffered them as chains, so that a
+  group next to the source could sit at the end of 20 buffers. ``flow/broadcast_buffers.tcl``
+  gives each such net (loads in 8 groups or more) a BUFx6f for each group before global
+  placement, which places it among its group; the repairs then buffer only the trunk to the 16
+  group buffers. It added 631 buffers on 43 nets.
 
 Not done: the load bus was not bound to the upper horizontal layers with a planned repeater
 spacing; its repeaters still come from the flow's slew and length repair, 22 to 45 um apart,
@@ -64,47 +72,60 @@ unchanged; no copy of the load register was needed.
 Trials
 ------
 
-Each trial is the top built from its sources on the routed 1.2 slice (attempt 3), THREADS=5.
-Setup and hold are the flow's own figures on sign-off's extraction after the last repair;
-flat timing is ``make flat-timing`` (both levels' routed netlists and parasitics).
+Each trial is the top built from its sources on the routed 1.2 slice (attempt 3), at the
+thread count given; the same sources and thread count give the same layout, but another thread
+count gives another draw. Setup and hold are the flow's own figures on sign-off's extraction
+after the last repair; flat timing is ``make flat-timing`` (both levels' routed netlists and
+parasitics).
 
-=================================  =============  ==============  ============  ===========  ===========
-build                              global route   routed, final   flat, SS      flat, hold   load path,
-                                   WNS / TNS, ps  setup at SS     func setup    at FF        flat SS
-=================================  =============  ==============  ============  ===========  ===========
-1.1 (3b71179, 1.1's slice)         -50.9 / -938   +2.4            +2.2          +5.4         +2.2
-A: 1.1's settings                  -141.0 / -88k  -80.9
-B: A, source region                -100.3 / -5.8k +2.0
-C: B, channels 12.3 um             -1.3 / -3.0    +2.2            +6.3          +1.5         +14.0
-D: C, setup margin 12, RC 2        -1.3 / -3.0    +6.7            +15.7         +2.3
-E: C, setup margin 12, RC 12       -1.3 / -3.0    +12.6           +17.5         +2.3         +22.4
-=================================  =============  ==============  ============  ===========  ===========
+=================================  =======  =============  ==============  ============  ===========  ===========
+build                              threads  global route   routed, final   flat, SS      flat, hold   load path,
+                                            WNS / TNS, ps  setup at SS     func setup    at FF        flat SS
+=================================  =======  =============  ==============  ============  ===========  ===========
+1.1 (3b71179, 1.1's slice)         8        -50.9 / -938   +2.4            +2.2          +5.4         +2.2
+A: 1.1's settings                  6        -141.0 / -88k  -80.9
+B: A, source region                5        -100.3 / -5.8k +2.0
+C: B, channels 12.26 um            5        -1.3 / -3.0    +2.2            +6.3          +1.5         +14.0
+D: C, setup margin 12, RC 2        5        -1.3 / -3.0    +6.7            +15.7         +2.3
+E: C, setup margin 12, RC 12       5        -1.3 / -3.0    +12.6           +17.5         +2.3         +22.4
+F: E, channels 11.83 um            5        -111.3 / -20k  -47.2
+G: F                               8        -139.3 / -66k  (stopped)
+H: F, group buffers                7        -11.1 / -35    +16.3           +19.2         +2.4         +25.5
+=================================  =======  =============  ==============  ============  ===========  ===========
 
 A's worst paths ran from the slices' ``row_valid`` outputs into the crossbar's registers of the
 far word groups: 24 repeaters across the north strip, 538 ps against 408 ps on the same path in
 1.1, with the strip at 90% of its tracks or more over most of its length at global route. With
 the region (B) the load registers stood at x = 270.5 to 312.9 um after legalization and the load
-bus left the worst paths; wider channels (C) took global route from -100.3 to -1.3 ps. In C the worst load path,
-from ``u_dispatch.load_data_q[368]`` at x = 289.9 um to slice 5, took 414 ps from the register's
-output to the pin over seven repeaters, where 1.1 took 384 ps over twice the distance: the
-repeaters are closer and parts of their wires lie on M2 and M3. In E the flat worst path is a
-crossbar clock gate's enable (+17.5 ps) and the load paths into the slices begin at +22.4 ps;
-the top's own worst is the ``wb_ready`` output (+12.6 ps). Hold at FF in flat timing (+2.3 ps)
-is on the link's input register ``u_ingress.in_data_q``, a path of the top alone.
+bus left the worst paths. C's wider channels took global route to -1.3 ps, but F, with channels
+0.43 um narrower, fell back to -111.3 ps and ended at -47.2 ps, and G, F at eight threads, read
+-139.3 ps: in all of them the worst paths were ``row_valid`` selects chained through 20 to 24
+buffers, reaching a word group near the source last. C's result was a lucky draw, not the
+channel. (The comment on ``BROADCAST_GROUP`` in flow/wdec.mk quotes 47 to 139 ps: F's routed
+result and G's global route.) With a buffer for each word group (H) global route reads -11.1 ps, with the load bus
+into slice 5 as its worst path, and the top ends at +16.3 ps.
 
-C's channels were 12.26 um between the slices, because the floorplan rounds the pitch up to the
-0.432 um grid; above the plan's 12 um, so the setting is 11.8 (11.83 um between the slices).
+In C the worst load path, from ``u_dispatch.load_data_q[368]`` at x = 289.9 um to slice 5,
+took 414 ps from the register's output to the pin over seven repeaters, where 1.1 took 384 ps
+over twice the distance: the repeaters are closer and parts of their wires lie on M2 and M3. In
+H the flat worst path is a crossbar word register (+19.2 ps), the load paths into the slices
+begin at +25.5 ps, and hold at FF (+2.4 ps) is on the stall input's register ``u_stall.pin_q``, a
+path of the top alone. C's channels were 12.26 um between the slices, because the floorplan
+rounds the pitch up to the 0.432 um grid; above the plan's 12 um, so the setting is 11.8 (11.83
+um between the slices).
 
 Cells of the routed top, from ``flow/cell_breakdown.py``:
 
-==================  ===========  ===========
-kind                1.1          E
-==================  ===========  ===========
-repeaters           21,060       22,151
-hold buffers        2,603        3,015
-clock tree          399          583
-placed cells        44,881       46,360
-==================  ===========  ===========
+==================  ===========  ===========  ===========
+kind                1.1          E            H
+==================  ===========  ===========  ===========
+repeaters           21,060       22,151       22,343
+hold buffers        2,603        3,015        2,059
+clock tree          399          583          411
+placed cells        44,881       46,360       46,005
+==================  ===========  ===========  ===========
+
+The script counts H's 631 group buffers as logic, not as repeaters.
 
 Supply grid
 -----------
