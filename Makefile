@@ -33,7 +33,12 @@ BROADCAST_GROUP ?=
 BROADCAST_LEAST ?= 8
 BROADCAST_BUFFER ?= BUFx6f_ASAP7_75t_L
 export BROADCAST_GROUP BROADCAST_LEAST BROADCAST_BUFFER
-export SETUP_MARGIN SLVT_GOAL SLVT_STEPS FINAL_INPUT RC_MARGIN OPENROAD
+# the hold slack at FF that the repair on sign-off's parasitics keeps (ps), at a level with
+# RC_REPAIR: with 0 it took a hold buffer off the top's stall input path, which has under 12 ps of
+# setup, and put back only enough for its own reading, +0.6 ps, where sign-off read -0.24 ps
+# (runs/top_load_path.rst)
+RC_HOLD_MARGIN ?= 2
+export SETUP_MARGIN SLVT_GOAL SLVT_STEPS FINAL_INPUT RC_MARGIN RC_HOLD_MARGIN OPENROAD
 export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
 
@@ -139,7 +144,7 @@ $(B)/5_3_eco.odb: $(B)/5_3_eco.stamp
 # setup repair on the parasitics that sign-off reads
 $(B)/5_4_rc.stamp: $(B)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $(B)/5_3_eco.odb flow/rc_repair.tcl $(RC_EXTRACTION) $(STAGE_COMMON) HOLD_MARGIN=$(HOLD_MARGIN) \
-		RC_MARGIN=$(RC_MARGIN)
+		RC_MARGIN=$(RC_MARGIN) RC_HOLD_MARGIN=$(RC_HOLD_MARGIN)
 
 $(B)/5_4_rc.odb: $(B)/5_4_rc.stamp
 	$(PNR) -log $(B)/5_4_rc.log flow/rc_repair.tcl > /dev/null

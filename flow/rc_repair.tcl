@@ -19,6 +19,7 @@ proc timing_line {label} {
 # mends only the hold checks that this breaks. Sized cells keep their wires, so the next
 # extraction differs from the repair's own reading only on rerouted nets.
 set margin $::env(RC_MARGIN)
+set hold_margin $::env(RC_HOLD_MARGIN)
 for {set round 1} {$round <= 2} {incr round} {
     write_def $build/5_4_rc_$round.def
     exec env RC_DEF=$build/5_4_rc_$round.def RC_SPEF=$build/5_4_rc_$round.spef \
@@ -26,10 +27,11 @@ for {set round 1} {$round <= 2} {incr round} {
     read_spef -corner ss $build/5_4_rc_$round.spef
     read_spef -corner ff $build/5_4_rc_$round.spef
     timing_line "round $round, timing on the read-back parasitics"
-    if {[worst_slack -max -corner ss] >= $margin && [worst_slack -min -corner ff] >= 0} break
+    if {[worst_slack -max -corner ss] >= $margin && [worst_slack -min -corner ff] >= $hold_margin} break
 
     # hold buffers on paths that miss setup on these parasitics come out, and hold repair puts
-    # back only what they need
+    # back only what they need, to the hold margin: this stage's reading of hold at FF lay 0.84 ps
+    # above sign-off's on an input port's path
     set padding {}
     foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 100000 \
             -endpoint_path_count 1 -slack_max $margin] {
@@ -49,7 +51,7 @@ for {set round 1} {$round <= 2} {incr round} {
         remove_buffers {*}[dict keys $padding]
     }
     repair_setup_reachable 100 -setup_margin $margin -skip_pin_swap
-    repair_missed_hold 0
+    repair_missed_hold $hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/5_4_rc_drc.rpt
