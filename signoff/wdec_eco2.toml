@@ -85,15 +85,21 @@ reason = "phase_reg_q and phase_bad_q load from the same address in the same cyc
 [frozen]
 start = "$build/wdec/6_final.def"
 keep = ["netlist", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
+# The base cell names after the patterns are generated for the base layout they follow: flow/frozen_except.py
+# on the base's and the ECO 2 top's DEFs lists every base cell that the ECO removes, moves, changes
+# in master or drives from another pin, outside the patterns.
 except = ["*overrun*", "u_cdc_status.data_q[2]*", "u_cdc_status.hold_q[2]*", "eco_*", "u_ingress.free_q*",
-    "u_ingress.in_valid_q*", "u_ingress.tail_q[2]*", "scan_out_buffer_38", "output2014",
-    "_19895_", "_19961_", "_19962_", "_19976_", "_19977_", "_19978_", "_19982_", "_25476_",
-    "_25477_", "_25478_", "_25480_", "_25481_", "_28723_", "_28724_", "_28725_", "_28726_",
-    "_28727_", "_28729_", "_28730_", "_28732_", "_28733_", "_28735_", "_28736_", "_29046_",
-    "_29047_", "_29064_", "_29065_", "_29066_", "_29079_", "_29080_", "hold39319", "hold39320",
-    "load_slew32151", "load_slew33375", "max_length31031", "rebuffer11889", "_25572_", "_28934_",
-    "rebuffer9188"]
-reason = "ECO 2 adds the overrun flag's flops (u_status.overrun_q, u_status.overrun_sent_q, u_ahb_slave.overrun_q and the status crossing's third bit) and the eco_* gates of the new transfer condition and ready threshold with their repair buffers; the ingress registers free_q, in_valid_q and tail_q[2], the hrdata[10] output buffer output2014 and the base gates _25481_, _28727_, _28729_, _28730_, _28732_, _28733_, _29046_, _29047_, _29079_ and _29080_ read the new gates; the two new hclk flops end chain 38 ahead of scan_out_buffer_38; the base cells from _19895_ to rebuffer11889 served only the old transfer condition and are removed; _25572_, rebuffer9188 and _28934_ read nets that the new gates also load, and the ECO stage's slew repair put eco_ buffers between those nets and them"
+    "u_ingress.in_valid_q*", "u_ingress.tail_q[2]*",
+    "_19905_", "_19942_", "_28687_", "_28698_", "_28700_", "_28701_", "_28702_", "_28703_",
+    "_28704_", "_28707_", "_28708_", "_28709_", "_28711_", "_28712_", "_28714_", "_28716_",
+    "_28717_", "_28718_", "_28719_", "_28720_", "_28722_", "_28723_", "_28954_", "_28971_",
+    "_29057_", "_29058_", "_29059_", "_29060_", "_29061_", "_29062_", "_29078_", "_29079_",
+    "_29092_", "_29093_", "_29094_", "_29095_", "load_slew32376", "output2014", "rebuffer10585",
+    "rebuffer10587", "rebuffer11195", "rebuffer11651", "rebuffer15609", "rebuffer2368",
+    "scan_out_buffer_38", "u_ingress.g_entry[4].g_beat[1].data_q[145]$_DFF_P_",
+    "u_ingress.in_entry_q[1]$_DFFE_PP_", "u_ingress.lost_q$_DFFE_PP_", "u_ingress.ready_q$_DFF_P_",
+    "u_ingress.tail_q[0]$_DFFE_PP_"]
+reason = "ECO 2 adds the overrun flag's flops (u_status.overrun_q, u_status.overrun_sent_q, u_ahb_slave.overrun_q and the status crossing's third bit) and the eco_* gates of the new transfer condition and ready threshold with their repair buffers; the ingress registers free_q, in_valid_q and tail_q[2] read the new gates. Of the listed base cells, 32 (from _19905_ to rebuffer2368 among them) served only the old transfer condition and are removed; the other 18 read the new gates or the nets that they also load: the ingress registers in_entry_q[1], lost_q, ready_q and tail_q[0], the hrdata[10] output buffer output2014, the base gates among the list, scan_out_buffer_38 (the two new hclk flops end chain 38 ahead of it) and the ingress data register ahead of which a new flop enters its chain"
 
 # scan_en high with every clock gate forced open; not a run of the design's bench, because on a
 # netlist scan_en shifts the chains
