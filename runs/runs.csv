@@ -85,3 +85,13 @@ wdec_slice,signoff-all-3b71179,sign-off,22.6,0,15.6,6.0,0,0,13017
 wdec,signoff-all-3b71179,sign-off,2.5,0,16.9,5.4,0,0,130754
 wdec_slice_eco1,signoff-all-3b71179,sign-off,22.4,0,15.4,6.0,0,0,13017
 wdec_eco2,signoff-all-3b71179,sign-off,2.5,0,16.9,5.4,0,0,130754
+wdec_slice,attempt-1,global route,19.4,0,15.3,5.2,0,,12330
+wdec_slice,attempt-2,global route,9.7,0,11.7,5.3,0,,12245
+wdec_slice,attempt-3,global route,9.6,0,17.3,5.6,0,,11789
+wdec_slice,attempt-3,final,19.3,0,19.1,7.4,,0,11789
+wdec,top-A,final,-80.9,-43382.9,17.3,1.2,,0,121948
+wdec,top-B,final,2.0,0,18.7,4.9,,0,121948
+wdec,top-E,final,12.6,0,18.3,4.0,,0,122556
+wdec,top-F,final,-47.2,-4495.6,19.2,5.2,,0,122055
+wdec,top-H,final,16.3,0,16.8,3.9,,0,122055
+wdec,top-J-bf03b83,final,10.2,0,19.3,2.2,,0,122055

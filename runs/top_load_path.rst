@@ -91,6 +91,8 @@ E: C, setup margin 12, RC 12       5        -1.3 / -3.0    +12.6           +17.5
 F: E, channels 11.83 um            5        -111.3 / -20k  -47.2
 G: F                               8        -139.3 / -66k  (stopped)
 H: F, group buffers                7        -11.1 / -35    +16.3           +19.2         +2.4         +25.5
+I: H (commit 124685e)              8        -6.0 / -14.8   +12.5
+J: I, hold margin 2 (bf03b83)      8        -6.0 / -14.8   +10.2           +13.2         +3.8         +13.2
 =================================  =======  =============  ==============  ============  ===========  ===========
 
 A's worst paths ran from the slices' ``row_valid`` outputs into the crossbar's registers of the
@@ -110,7 +112,16 @@ took 414 ps from the register's output to the pin over seven repeaters, where 1.
 over twice the distance: the repeaters are closer and parts of their wires lie on M2 and M3. In
 H the flat worst path is a crossbar word register (+19.2 ps), the load paths into the slices
 begin at +25.5 ps, and hold at FF (+2.4 ps) is on the stall input's register ``u_stall.pin_q``, a
-path of the top alone. C's channels were 12.26 um between the slices, because the floorplan
+path of the top alone. I is the first one-piece ``make signoff-all`` of the new layouts (clean clone of commit 124685e, eight
+threads): the slice signed off, and the top's sign-off failed hold at FF by 0.24 ps in both modes
+on one endpoint, the stall input's register ``u_stall.pin_q``, where the flow's own reading on
+sign-off's parasitics was +0.6 ps. That path has under 12 ps of setup, so the repair on sign-off's
+parasitics, aiming at its 12 ps margin, took its hold buffer off and put back only enough for
+0 ps of hold. The repair now keeps 2 ps of hold (``RC_HOLD_MARGIN``, commit bf03b83). J is I's
+build with only that stage and the ones after it run again; its flat worst path is the load bus
+into slice 5's rotating register, +13.2 ps.
+
+C's channels were 12.26 um between the slices, because the floorplan
 rounds the pitch up to the 0.432 um grid; above the plan's 12 um, so the setting is 11.8 (11.83
 um between the slices).
 

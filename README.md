@@ -16,12 +16,13 @@ layouts.
 
 ![top placement by unit](doc/images/wdec.png)
 
-The routed top of release 1.1 (571.8 x 228.7 um) by unit: six slices in a row, the crossbar
-along the north edge (green), ingress and tile buffer (blue) and dispatch and load bus (orange)
-along the south edge, and the AHB slave and crossings in the west column (red). doc/images/ also
-holds the slice by lane, both clock trees and both global-route congestion maps (`make
-pictures`, from the build of ba8b04a, whose four GDS files are bit-identical to the release
-build of 3b71179), and doc/images/outline/ the three slice outline trials.
+The routed top of the release 1.2 candidate (552.6 x 220.9 um) by unit: six slices in a row,
+the crossbar along the north edge (green), ingress and tile buffer (blue) and dispatch and load
+bus (orange) along the south edge, with the load bus's source registers held at the middle of the
+row, and the AHB slave and crossings in the west column (red). doc/images/ also holds the slice
+by lane, both clock trees and both global-route congestion maps (`make pictures`, from the build
+of commit bf03b83 described under Releases), and doc/images/outline/ the slice outline trials of
+releases 1.1 and 1.2.
 
 ## Releases
 
@@ -49,81 +50,107 @@ Excerpts of the four release reports are in runs/excerpts/ (`make excerpts`). Re
 rebuilt from its commit as 1.0 is: `git checkout 3b71179`, then `make signoff-all` and
 `make release` on an empty build folder.
 
-**Release 1.2 is in progress; it is not signed off.** The main branch now
-builds a new slice at the 56% utilization target and a top laid out again on it. The slice is
-the third of three outline attempts (runs/slice_attempts.rst): 76.7 x 153.6 um (11,789 um2),
-with the tile storage held in a region under the middle SRAM column, its placed cells at 63.1%
-of the free core and its synthesized cells at 50.0%. Built alone at THREADS=4 it passed every
-sign-off check but the comparison with 1.1's recorded figures, which a new layout records again.
-The top holds the load bus's source registers at the middle of the row and keeps 12 ps of setup
-in its routed repairs (runs/top_load_path.rst). Until `make signoff-all` and `make release` pass
-on the new layouts, the figures below remain those of release 1.1.
+**Release 1.2 is in progress; it is not released.** The main branch builds a new slice at the
+56% utilization target and a top laid out again on it; the RTL and the testbench are those of
+1.0. The slice is the third of three outline attempts (runs/slice_attempts.rst): 76.7 x 153.6 um
+(11,789 um2), with the tile storage held in a region under the middle SRAM column, its placed
+cells at 63.1% of the free core. The top holds the load bus's source registers at the middle of
+the row, buffers the crossbar's broadcast selects by word group, and keeps 12 ps of setup in its
+routed repairs (runs/top_load_path.rst). These runs stand for it, THREADS=8, the locked
+specification beside each clone:
+
+- `make signoff-all` on a clean clone of commit 124685e: SIGNOFF PASS at the slice (recorded),
+  and the slice's own scripts passed; the top's sign-off then failed hold at FF by 0.24 ps on one
+  endpoint, and the run was stopped there.
+- Commit bf03b83 mends that: the top's repair on sign-off's parasitics keeps 2 ps of hold. On a
+  clean clone of bf03b83 with 124685e's build copied in, the top's stages from that repair on were
+  run again (the earlier stages and the slice are unchanged by the commit), then the top's whole
+  sign-off with `--record`, its own scripts, both ECO revisions by their scripts with their counts
+  and proofs, and the whole sign-off with `--record` and the own scripts of the ECO 1 slice and
+  of the ECO 2 top. The ECO 1 slice passed. The top passed 28 of 29 checks and the ECO 2 top 29
+  of 30; the check that each missed passed in a run of its own (below). The top's power and IR
+  drop come from a run of levels, power and ir that found the slice's run. Their results are in
+  the table below as "1.2".
+
+Not yet run for 1.2: `make signoff-all` in one piece and `make release` on one clean clone, and
+`make handoff`. Until they pass, 1.1 is the released block, and doc/integration.rst describes 1.1.
 
 ## Targets and results
 
 The 1.1 figures come from the one-piece `make signoff-all` at the release commit 3b71179
 (runs/release_1_1.rst), whose sign-off runs wrote runs/signoff.csv and whose own scripts
-measured the rest; the release runs that followed read the same figures. The 1.0 figures are
-the release runs of 546a8ad.
+measured the rest. The 1.2 figures are those of the release candidate's runs described under
+Releases: the slice's from the one-piece run at commit 124685e (its sign-off with `--record`
+and its own scripts), the top's and the ECO revision's from the build of commit bf03b83 (their
+sign-offs with `--record`, own scripts and ECO scripts). The 1.0 figures are in
+runs/release_1_0.rst.
 
-| target | limit | slice 1.0 | slice 1.1 | top 1.0 | top 1.1 | run (1.1) |
+| target | limit | slice 1.1 | slice 1.2 | top 1.1 | top 1.2 | run (1.2) |
 |---|---|---|---|---|---|---|
 | throughput | 2 weights per lane and cycle | 2.000 | 2.000 | 2.000 | 2.000 | sign-off bench check |
 | first-row latency | at most 16 cycles | 14 | 14 | 14 | 14 | sign-off bench check |
-| setup at SS, func: WNS / TNS | no negative slack | +14.4 ps / 0 | +22.6 ps / 0 | +5.3 ps / 0 | +2.5 ps / 0 | sign-off |
-| setup at SS, shift | no negative slack | +4.617 ns | +4.601 ns | +274.1 ps | +117.5 ps | sign-off |
-| hold at FF, func and shift | no negative slack | +5.9 ps | +6.0 ps | +4.2 ps | +5.4 ps | sign-off |
-| flat timing: func setup at SS, hold at FF | no negative slack | | | +5.4 ps, +4.2 ps | +2.2 ps, +5.4 ps | own script `make flat-timing` |
-| static IR drop | 0.5% slice, 2.5% top | 0.20% | 0.21% VDD, 0.15% VSS | 2.21% VDD, 2.07% VSS | 2.36% VDD, 2.30% VSS | sign-off |
-| power at TT, workload | lower than 1.0 | 56.19 mW | 55.55 mW | 361.38 mW | 355.02 mW | sign-off |
+| setup at SS, func: WNS / TNS | no negative slack | +22.6 ps / 0 | +19.4 ps / 0 | +2.5 ps / 0 | +13.0 ps / 0 | sign-off |
+| setup at SS, shift | no negative slack | +4.601 ns | +4.619 ns | +117.5 ps | +136.9 ps | sign-off |
+| hold at FF, func and shift | no negative slack | +6.0 ps | +7.4 ps | +5.4 ps | +3.8 ps | sign-off |
+| flat timing: func setup at SS, hold at FF | no negative slack; load path +10 ps (aim) |  |  | +2.2 ps, +5.4 ps; load path +2.2 ps | +13.2 ps, +3.8 ps; load path +13.2 ps | own script `make flat-timing` |
+| static IR drop | 0.5% slice, 2.5% top | 0.21% VDD, 0.15% VSS | 0.25% VDD, 0.24% VSS | 2.36% VDD, 2.30% VSS | 2.31% VDD, 2.49% VSS | sign-off |
+| power at TT, workload | lower than 1.0 | 55.55 mW | 55.82 mW | 355.02 mW | 357.23 mW | sign-off |
 | DRC: router; deck beyond stock classes | none | 0; 0 | 0; 0 | 0; 0 | 0; 0 | sign-off (deck on sampled windows) |
-| SLVT share | at most 32% | 26.4% | 26.6% | 27.7% | 18.3% | own script `make slvt-share` |
-| clock skew at SS | reported | 14.3 ps | 17.1 ps | 30.8 ps | 25.6 ps | own script `make clock-report` |
-| port registers from the mean at SS | at most 30 ps | 8.5 ps | 8.0 ps | 19.4 ps | 16.2 ps | own script `make clock-report` |
-| own registers against the slices' at SS | at most 30 ps | | | passed (view estimate) | +9.8 ps, measured | own script `make clock-report` |
+| SLVT share | at most 32% | 26.6% | 24.4% | 18.3% | 21.5% | own script `make slvt-share` |
+| clock skew at SS | reported | 17.1 ps | 11.4 ps | 25.6 ps | 17.9 ps | own script `make clock-report` |
+| port registers from the mean at SS | at most 30 ps | 8.0 ps | 5.5 ps | 16.2 ps | 8.6 ps | own script `make clock-report` |
+| own registers against the slices' at SS | at most 30 ps |  |  | +9.8 ps | +1.7 ps | own script `make clock-report` |
 | scan shift, every chain | passes | 5 chains | 5 chains | 39 chains | 39 chains | own script `make scan-shift` |
 | four-state reset, every order | no control output unknown | passes | passes | passes | passes | own script `make reset-x` |
 | equivalence | proved | proved | proved | proved | proved | `make equivalence` |
-| ECO cells added / moved / removed | at most 150 added or moved a level | 33 / 0 / 0 | 34 / 0 / 0 | 57 / 0 / 25 | 64 / 0 / 26 | `make eco-count` (ECO 1 slice, ECO 2 top) |
+| ECO cells added / moved / removed | at most 150 added or moved a level | 34 / 0 / 0 | 28 / 0 / 0 | 64 / 0 / 26 | 71 / 0 / 32 | `make eco-count` (ECO 1 slice, ECO 2 top) |
 | ECO equivalence, to the ECO RTL and to the base outside the change | proved | proved | proved | proved | proved | `make eco-equivalence eco-base-equivalence` |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
-| mutants, general and control (own bench) | 85%, 70% | 100%, 90% | 100%, 90% in the release run; 100%, 85% in the recording run | 93.3%, 95% | 93.3%, 95% | sign-off |
-| utilization, synthesized / placed (core less SRAMs and halos) | 56% | 28.7% / 39.0% | 40.1% / 50.2% (open) | | | `make check-floorplan` |
-| placed cells | | 18,741 | 16,293 | 50,364 | 44,881 | sign-off |
-| hold buffers | | 3,145 | 139 | 7,119 | 2,603 | `flow/cell_breakdown.py` |
-| repeaters | | 675 | 1,248 | 22,703 | 21,060 | `flow/cell_breakdown.py` |
-| die area | 14,950 and 146,000 um2 | 14,888 um2 | 13,017 um2 | 143,893 um2 | 130,754 um2 | sign-off goals |
-| sign-off verdict | SIGNOFF PASS | PASS (release) | PASS (release) | PASS (release) | PASS (release) | sign-off with `--record`, then `--release` |
-| ECO revision verdict | SIGNOFF PASS | PASS (release) | ECO 1 slice PASS (release) | PASS (release) | ECO 2 top PASS (release) | sign-off with `--record`, then `--release` |
+| mutants, general and control (own bench) | 85%, 70% | 100%, 90% in the release run; 100%, 85% in the recording run | 100%, 95% | 93.3%, 95% | 96.7%, 95% | sign-off |
+| utilization, synthesized / placed (core less SRAMs and halos) | 56% | 40.1% / 50.2% (open) | 50.0% (open) / 63.1% |  |  | `make check-floorplan` |
+| placed cells |  | 16,293 | 16,261 | 44,881 | 43,960 | sign-off |
+| hold buffers |  | 139 | 545 | 2,603 | 3,554 | `flow/cell_breakdown.py` |
+| repeaters |  | 1,248 | 709 | 21,060 | 20,088 | `flow/cell_breakdown.py` |
+| die area | 13,050 and 146,000 um2 | 13,017 um2 | 11,789 um2 | 130,754 um2 | 122,055 um2 | sign-off goals |
+| sign-off verdict | SIGNOFF PASS | PASS (release) | PASS (recording run) | PASS (release) | 28 of 29 checks; levels in a run of its own | sign-off with `--record` |
+| ECO revision verdict | SIGNOFF PASS | ECO 1 slice PASS (release) | ECO 1 slice PASS (recording run) | ECO 2 top PASS (release) | 29 of 30 checks; frozen in a run of its own | sign-off with `--record` |
 
-In the ECO revision, the ECO 1 slice keeps +22.4 ps setup at SS and +6.0 ps hold at FF, and the
-ECO 2 top +2.5 ps and +5.4 ps, with an IR drop of 2.37% VDD and 2.30% VSS and 355.32 mW at TT.
+In the 1.2 ECO revision, the ECO 1 slice keeps +19.7 ps of setup at SS and +7.4 ps of hold at
+FF, with an IR drop of 0.25% VDD and 0.24% VSS and 55.83 mW at TT; the ECO 2 top keeps +11.0 ps and +3.8 ps, with
+2.31% VDD and 2.49% VSS and 357.56 mW, and flat timing with the ECO 1 slices reads +9.9 ps at SS
+(an ingress register that the ECO changes), +13.7 ps on the load path and +3.8 ps of hold at FF.
+The ECO 2 top's recording run passed 29 of its 30 checks: frozen failed on release 1.1's except
+list, which named cells of the old base, and passed in a run of its own once the list was drawn
+anew for the 1.2 base by flow/frozen_except.py (commit 2519bae).
 
-The block's hold buffers, six slices counted, fall from 25,989 to 3,437, and its placed cells
-from 162,810 to 142,639. Padding driven by registers falls to 6.9% of 1.0's in the slice and
-5.2% at the top, and with the logic between registers to 8.1% and 10.3%, inside the plan's
-quarter (flow/hold_groups.py on the release build, runs/release_1_1.rst). The 1.0 utilization is
-restated on the basis above; 1.0's documents gave 26% on synthesized cells over the core less
-the SRAMs alone.
+The slice's placed cells fill 63.1% of its free core, against 56%; its synthesized cells fill
+50.0%, which no 1:2 outline can bring to 56% (signoff/pending). The top's flat timing has
++13.2 ps on the load path, against 2.2 ps in 1.1 and the aim of 10 ps.
+The top's static drop at TT reads 2.31% VDD and 2.49% VSS against its 2.5% share, with each slice at the 55.82 mW of its own run; the grid-only trial before routing gave 2.35% and 2.48% (runs/top_load_path.rst). The top's power at TT is 357.23 mW, against 361.38 mW in 1.0.
 
-The slice's 1.1 utilization stays below 56%: its south strip, which holds the tile storage and
-the rotating register at the placement density, sets the die. Of three three-column outlines the
-smallest put 60.2% into that strip and was not kept (runs/slice_outline.rst).
+What stays open or unchecked for 1.2:
 
-What stays open or unchecked for 1.1:
+- **Release runs.** `make signoff-all` in one piece and `make release` on one clean clone of the
+  release commit, and `make handoff`, have not run on the 1.2 layouts. The top's recording run
+  passed 28 of its 29 checks; the 29th, levels, found no sign-off run of the slice in that build
+  folder, whose slice stages were copied from the one-piece run at 124685e, and passed in a run
+  of its own against that slice run (same GDS). The top's power and IR drop come from that second
+  run, which counts each slice with its own run's power.
+- **Hold padding.** The slice pads 545 ends for hold, against 139 in 1.1: the tile storage now
+  stands next to the load pins, and 168 ``load_data`` and 36 ``cb_*`` inputs are padded against
+  the slice's 40 ps input budget. The top pads 3,554 against 2,603. Six slices counted, the
+  block has 6,824 hold buffers, against 3,437 in 1.1.
+- **Thin margins.** The top keeps +3.8 ps of hold at FF, in sign-off and in flat timing, on the
+  stall input's register, and its VSS drop is 2.49% against the 2.5% share.
+- **Load bus layers.** The load bus was not bound to the upper horizontal layers with a planned
+  repeater spacing; parts of its wires run on M2 and M3 (runs/top_load_path.rst).
+- **Outline goal.** The specification's die-area goal for the slice is still 1.1's outline (13,050
+  um2); the kept outline is 11,789 um2.
+- **Carried from 1.1:** the deck reads sampled windows; the SRAM has typical views only, so paths
+  through it and its power are estimates; mutant survivors are listed in runs/mutants.rst; which
+  change between 053325d and 1.1 moved the top was not traced (runs/top_ir_and_deck.rst).
 
-- **Utilization.** The slice's 40.1% synthesized and 50.2% placed stay below 56%, listed in
-  signoff/pending with their cause.
-- **Top closure.** The top's setup margin is 2.5 ps at SS, and the same flow gave between -1.9
-  and +3.4 ps on slice views that differed only in scan order. Moving the top's M7 straps or the
-  slice's M5 straps changed the top's placement and tree, and its flow ended at -94 and -58 ps.
-- **Untraced change.** The released top is not the layout of 053325d: 44,881 placed cells
-  against 44,619, and +2.5 ps at SS against +2.9 ps. Which change since then moved it was not
-  traced (runs/top_ir_and_deck.rst).
-- **Carried from 1.0:** the deck reads sampled windows; the SRAM has typical views only, so paths
-  through it and its power are estimates; mutant survivors are listed in runs/mutants.rst.
-
-The utilization items stand in signoff/pending with their figures.
+The synthesized-utilization item stands in signoff/pending with its figures.
 
 ## RTL freeze and ECOs
 
@@ -138,7 +165,7 @@ specification of both is in doc/plan.rst (section ECO revisions) and doc/interfa
 - doc/interface.rst: ports, registers and the outcome where requests meet
 - doc/integration.rst: the block as the chip sees it, both revisions, and the hand-off views
 - doc/design_review.rst: the review findings and the runs that cover them
-- runs/: the run table (runs.csv), the sign-off figures (signoff.csv), run records, and excerpts of the release 1.1 sign-off reports (runs/excerpts/, written by `make excerpts`; release 1.0's are at its commit)
+- runs/: the run table (runs.csv), the sign-off figures (signoff.csv, release 1.1's until the one-piece run of 1.2 records its own), run records, and excerpts of the release 1.1 sign-off reports (runs/excerpts/, written by `make excerpts`; release 1.0's are at its commit)
 - tools/README.rst: the tools behind each step and their versions
 
 ## Building and testing
@@ -190,8 +217,9 @@ Other targets, each for `LEVEL=wdec_slice` (first) or `LEVEL=wdec`: `synth`, `fl
 `place`, `cts`, `grt`, `route`, `final`, `gds`, `abstract`, `early`, `check-floorplan`,
 `regions` (placed utilization of each strip, channel and slot of a stage, `REGION_STAGE`) and
 `stage-pictures` (placement and congestion of a stage, `PICTURE_STAGE`), and `make pictures` for
-the layout pictures. `SRAM_COLUMNS` chooses the slice's SRAM arrangement
-(flow/wdec_slice.mk).
+the layout pictures. `SRAM_COLUMNS`, `STORAGE_DENSITY` and `OTHER_DENSITY` choose the slice's
+SRAM arrangement and region plan (flow/wdec_slice.mk), and `make outline-attempt ATTEMPT=N`
+builds one of the outline attempts of runs/slice_attempts.rst to global route.
 
 ## Tools needed
 
