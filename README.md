@@ -116,8 +116,8 @@ runs/release_1_0.rst.
 | ECO revision verdict | SIGNOFF PASS | ECO 1 slice PASS (release) | ECO 1 slice PASS (recording run) | ECO 2 top PASS (release) | 29 of 30 checks; frozen in a run of its own | sign-off with `--record` |
 
 In the 1.2 ECO revision, the ECO 1 slice keeps +19.7 ps of setup at SS and +7.4 ps of hold at
-FF, with an IR drop of 0.25% VDD and 0.24% VSS and 55.83 mW at TT; the ECO 2 top keeps +11.0 ps and +3.8 ps, with
-2.31% VDD and 2.49% VSS and 357.56 mW, and flat timing with the ECO 1 slices reads +9.9 ps at SS
+FF, with an IR drop of 0.25% VDD and 0.24% VSS and 55.83 mW at TT; the ECO 2 top keeps
++11.0 ps and +3.8 ps, with 2.31% VDD and 2.49% VSS and 357.56 mW, and flat timing with the ECO 1 slices reads +9.9 ps at SS
 (an ingress register that the ECO changes), +13.7 ps on the load path and +3.8 ps of hold at FF.
 The ECO 2 top's recording run passed 29 of its 30 checks: frozen failed on release 1.1's except
 list, which named cells of the old base, and passed in a run of its own once the list was drawn
@@ -126,7 +126,9 @@ anew for the 1.2 base by flow/frozen_except.py (commit 2519bae).
 The slice's placed cells fill 63.1% of its free core, against 56%; its synthesized cells fill
 50.0%, which no 1:2 outline can bring to 56% (signoff/pending). The top's flat timing has
 +13.2 ps on the load path, against 2.2 ps in 1.1 and the aim of 10 ps.
-The top's static drop at TT reads 2.31% VDD and 2.49% VSS against its 2.5% share, with each slice at the 55.82 mW of its own run; the grid-only trial before routing gave 2.35% and 2.48% (runs/top_load_path.rst). The top's power at TT is 357.23 mW, against 361.38 mW in 1.0.
+The top's static drop at TT reads 2.31% VDD and 2.49% VSS against its 2.5% share, with each
+slice at the 55.82 mW of its own run; the grid-only trial before routing gave 2.35% and 2.48%
+(runs/top_load_path.rst). The top's power at TT is 357.23 mW, against 361.38 mW in 1.0.
 
 What stays open or unchecked for 1.2:
 
@@ -137,7 +139,7 @@ What stays open or unchecked for 1.2:
   of its own against that slice run (same GDS). The top's power and IR drop come from that second
   run, which counts each slice with its own run's power.
 - **Hold padding.** The slice pads 545 ends for hold, against 139 in 1.1: the tile storage now
-  stands next to the load pins, and 168 ``load_data`` and 36 ``cb_*`` inputs are padded against
+  stands next to the load pins, and 168 `load_data` and 36 `cb_*` inputs are padded against
   the slice's 40 ps input budget. The top pads 3,554 against 2,603. Six slices counted, the
   block has 6,824 hold buffers, against 3,437 in 1.1.
 - **Thin margins.** The top keeps +3.8 ps of hold at FF, in sign-off and in flat timing, on the
