@@ -178,8 +178,9 @@ The test command, which CI runs, is
 
 On a clean clone of the 1.1 layouts it took 20.4 min (commit df07787), 25.9 min (commit
 ef86de6, beside a sign-off run), 37 min (commit ba8b04a, beside `make signoff-all`) and
-40.4 min when it last checked the main branch (commit 3b71179), against an aim of 30 and a
-bound of 45.
+40.4 min when it checked the release commit 3b71179; on the 1.2 candidate's layouts it took
+35.4 min (commit 8c011a3, clean clone, empty home folder), against an aim of 30 and a bound of
+45.
 
 It runs the model's unit tests, the sign-off's design and testbench checks at both levels, the
 crossing assertions over every testbench run, each ECO revision's testbench on its RTL and the
