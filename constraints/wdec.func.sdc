@@ -22,9 +22,12 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the codebook SRAM has a typical view only, so it takes 10% each way
+# the codebook SRAM has a typical view only, so its delays take 10% each way and its own setup and
+# hold checks 10% more (55 ps of hold)
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -63,7 +66,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {hreadyout hrdata* hresp}]
 
 # scan, south
 # scan_en is low for the whole of functional mode and its paths are timed in shift mode, so it
-# is held here. Chains 0 to 36 belong to the main clock and chain 37 to the fabric clock.
+# is held here. Chains 0 to 37 belong to the main clock and chain 38 to the fabric clock.
 set_case_analysis 0 [get_ports scan_en]
 set main_scan_in {}
 set main_scan_out {}

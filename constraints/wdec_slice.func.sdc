@@ -9,9 +9,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the codebook SRAM has a typical view only, so it takes 10% each way
+# the codebook SRAM has a typical view only, so its delays take 10% each way and its own setup and
+# hold checks 10% more (55 ps of hold)
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
 # drivers and loads
 # the block's timing views are written with ::abstract_view set, so they leave the driver to the top

@@ -32,7 +32,7 @@ gds = "$build/wdec_slice/6_final.gds"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own chains 30 to 37 are swapped in after the floorplan and stitched by place after global placement"
+reason = "the top's own chains 30 to 38 are swapped in after the floorplan and stitched by place after global placement"
 
 [[allow]]
 what = "unread_input"

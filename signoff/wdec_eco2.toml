@@ -34,7 +34,7 @@ report = "$build/signoff/wdec_slice_eco1/report.json"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own chains 30 to 37 are swapped in after the floorplan and stitched by place after global placement"
+reason = "the top's own chains 30 to 38 are swapped in after the floorplan and stitched by place after global placement"
 
 [[allow]]
 what = "unread_input"
