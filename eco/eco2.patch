@@ -17,7 +17,7 @@
    logic        main_reset_q;
    logic        idle;
  
-@@ -173,7 +174,19 @@
+@@ -175,7 +176,19 @@
      end
    end
  
@@ -55,20 +55,22 @@
    localparam int ENTRY_BITS = $clog2(ENTRIES);
    localparam int FREE_BITS = $clog2(ENTRIES + 1);
    localparam logic [ENTRY_BITS-1:0] LAST_ENTRY = ENTRY_BITS'(ENTRIES - 1);
-@@ -57,9 +58,10 @@
+@@ -57,9 +58,12 @@
  
    // beat counter and allocation at the pins; the next free count and ready are prepared for
    // both outcomes of the handshake, so that wb_valid only selects between them. a beat 0
 -  // allocates while any entry is free, whatever threshold READY_FREE sets for wb_ready
 +  // allocates while any entry is free, whatever threshold READY_FREE sets for wb_ready.
-+  // wb_ready is only a warning to the sender, so every beat offered out of reset is taken
++  // wb_ready is only a warning to the sender, so every beat offered out of reset is taken. The
++  // port's reset copy can release an edge before rst_n, which holds these registers, so a beat is
++  // taken only once both are out of reset
    assign wb_ready = ready_q && port_rst_n;
 -  assign accept = wb_valid && wb_ready;
-+  assign accept = wb_valid && port_rst_n;
++  assign accept = wb_valid && port_rst_n && rst_n;
    assign allocate = accept && !phase_q && free_q != 0;
    assign keep = allocate || (accept && phase_q && !lost_q);
  
-@@ -183,4 +185,7 @@
+@@ -183,4 +187,7 @@
  
    assign empty = free_q == FREE_BITS'(ENTRIES) && !phase_q;
  

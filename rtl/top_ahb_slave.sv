@@ -79,12 +79,14 @@ module top_ahb_slave #(
     end
   end
 
-  // data phase with OKAY, wait states for a busy holding register, or the two-cycle ERROR
+  // data phase with OKAY, wait states for a busy holding register, or the two-cycle ERROR. A data
+  // phase completes only at an edge that samples hresetn high: at the first edge of a reset the
+  // registers clear, and hwdata may already carry whatever the bus drives in the reset
   assign data1_write = phase_valid_q && phase_write_q && !phase_bad_q && phase_reg_q == REG_CB_DATA1;
   assign permit = !ctrl_q && idle && !main_reset;
   assign error_now = phase_valid_q && !error_q && (phase_bad_q || (data1_write && !permit));
   assign wait_now = phase_valid_q && !error_q && data1_write && permit && word_busy;
-  assign done = phase_valid_q && !error_q && !error_now && !wait_now;
+  assign done = hresetn && phase_valid_q && !error_q && !error_now && !wait_now;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
