@@ -156,9 +156,10 @@ set cut {}
 foreach record $records {
     lassign [split $record \t] index clock count first last
 
-    # the chain as stitched
+    # the chain as stitched, from its port, since placement's repair may have replaced or removed
+    # the input buffer that stitching put at the pin
     set order {}
-    set net [[[$block findInst scan_in_buffer_$index] findITerm Y] getNet]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     while {[set flop [next_scan_flop $net]] ne "NULL"} {
         lappend order $flop
         set net [[$flop findITerm QN] getNet]
