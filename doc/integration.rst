@@ -147,7 +147,7 @@ Resets
      - 6 ``hclk`` cycles
 
 Either reset may come alone or with the other, in any overlap. ``wb_ready`` and ``eng_valid``
-fall as soon as ``rst_n`` falls and stay low until two ``clk`` edges after it rises. The
+fall as soon as ``rst_n`` falls and stay low until two or three ``clk`` edges after it rises. The
 codebook in the SRAMs survives both resets. The minimum lengths and each reset's effect are
 derived in the interface document (section Resets).
 

@@ -136,14 +136,13 @@ delivers its tiles in the order of the port convention, 16 rows a tile, row 0 fi
 the port registers are clock gated. Their value before the first row after a reset is not
 defined.
 
-``eng_stall`` is sampled at every rising edge. If it is first sampled high at edge E,
-``eng_valid`` may still be high in the two cycles that follow edge E, and is low from the
-cycle after edge E + 2 until the stall ends. If ``eng_stall`` is first sampled low again at edge
-F, ``eng_valid`` stays low in the two cycles that follow edge F and may rise from the cycle
-after edge F + 2. No row is lost or repeated.
+``eng_stall`` is sampled at every rising edge. ``eng_valid`` can be high in the cycle after edge
+X only if ``eng_stall`` was sampled low at edge X - 2. No row is lost or repeated.
 
 A tile that finds its slice idle and nothing ahead of it shows its first row 14 cycles after
-the cycle in which its beat 0 was transferred.
+its beat 0, or 13 cycles after its beat 1 if that is later. Cycle 0 is the cycle in which
+``wb_valid`` and ``wb_ready`` are high for beat 0, and ``eng_valid`` is high for the first row in
+cycle 14.
 
 AHB-Lite slave
 ==============
@@ -210,7 +209,9 @@ read as 0.
    * - 0
      - IDLE
      - the main domain last reported itself idle: decoding disabled, no tile partly received,
-       the tile buffer, every slice and the crossbar empty
+       the tile buffer, every slice and the crossbar empty. It can read 1 for up to two ``hclk``
+       cycles after MAIN_RESET rises, and then reads 0 until the main domain reports idle after
+       the reset
    * - 1
      - MAIN_RESET
      - the main domain is in reset, as seen through the fabric domain's reset synchronizer
@@ -240,6 +241,18 @@ a synchronizer on ``clk`` within three periods and the next word leaves at the e
 round trip of 10.72 ns, for the word in flight, and one crossing of 8.0 ns: 18.72 ns, or 19 ns
 rounded up. A sticky bit that the slave sets from the word takes one ``hclk`` edge more.
 
+Configuration latency
+---------------------
+
+The fabric domain sends CTRL.ENABLE to the main domain in a configuration word after every
+CTRL write. A word's request toggle passes a synchronizer on ``clk`` within three periods and the
+word is taken at the next edge, 2.72 ns in all. The acknowledge returns through a synchronizer
+on ``hclk`` within three periods and the next word leaves at the edge after it, 8.0 ns. A CTRL
+write can complete at the edge at which a word with the old value leaves, so the new value
+waits for that word's round trip of 10.72 ns and then crosses in 2.72 ns. The main domain's copy
+of ENABLE therefore follows within 13.44 ns after the ``hclk`` edge that completes the CTRL write,
+and ``wb_ready`` follows at the next ``clk`` edge, within 14.12 ns.
+
 Codebook load
 -------------
 
@@ -249,10 +262,11 @@ CB_DATA0}`` at CB_ADDR, loads it with its address into the holding register, and
 CB_ADDR modulo 256. The 512 entries are thus loaded by 512 data writes after one address write.
 
 A CB_DATA1 write gets ERROR and changes nothing unless, in its data phase, CTRL.ENABLE is 0,
-STATUS.IDLE is 1 and STATUS.MAIN_RESET is 0. If the holding register still waits for the main
-domain, the slave inserts wait states until the acknowledge returns, then loads the word and
-responds OKAY. The holding register is not written again until the main domain acknowledges
-it.
+STATUS.IDLE is 1 and STATUS.MAIN_RESET is 0. The conditions are checked in every cycle of the
+data phase, and the first cycle in which one fails ends it with ERROR. If the holding register
+still waits for the main domain, the slave inserts wait states until the acknowledge returns,
+then loads the word and responds OKAY. The holding register is not written again until the main
+domain acknowledges it.
 
 The main domain takes the word from the holding register. If it is idle and its copy of
 ENABLE is 0, it writes the word to the same address of all 48 SRAMs at once. Otherwise it drops
@@ -261,6 +275,17 @@ The main domain acknowledges a written word only once the write has reached the 
 dropped word only once the status word that carries the drop has crossed, so CB_DROP is set
 before CB_BUSY falls. A word whose CB_BUSY has fallen is therefore in every SRAM or reported
 as dropped.
+
+CB_BUSY rises at the ``hclk`` edge that completes a CB_DATA1 write. For a written word it falls
+within 10.76 ns, at the fifth ``hclk`` edge at the latest. The word crosses in 2.72 ns (section
+Configuration latency), the acknowledge leaves three ``clk`` edges later (2.04 ns), once the
+write has reached the SRAMs, and passes a synchronizer on ``hclk`` within three periods (6.0 ns).
+For a dropped word the drop reaches the pending events two ``clk`` edges after the word
+arrives (1.36 ns). A status word already in flight takes one round trip (10.72 ns, section
+Status latency) before the drop leaves, and the drop's own word takes another until its
+acknowledge has returned, so CB_BUSY falls within 2.72 + 1.36 + 10.72 + 10.72 + 6.0 = 31.52 ns,
+at the fifteenth ``hclk`` edge at the latest. A CB_DATA1 write that waits in wait states
+completes at the ``hclk`` edge after CB_BUSY falls.
 
 A main reset can lose a word in flight, and it then sets STATUS.CB_ABORT. A word that was in
 fact written can be flagged as well. Software that finds CB_ABORT set at the end of a load
@@ -385,13 +410,16 @@ Where requests meet
      - STATUS.IDLE stays 0 while ``eng_stall`` is high, unless idle was reported before the
        stall. The main domain reports idle only after 16 ``clk`` edges at which the pipeline
        advances (edges two after an edge at which ``eng_stall`` is sampled low) have passed
-       with decoding disabled and nothing in the decoder. A stall pauses that count and any
-       activity restarts it. If ``eng_stall`` is first sampled low again at edge F and
+       with decoding disabled and nothing in the decoder. For a last row on the engine ports in
+       cycle L, the count covers the advancing edges after edge L + 2, so without a stall idle
+       is reported at edge L + 18. A stall pauses that count and any activity restarts it. If ``eng_stall`` is first sampled low again at edge F and
        stays low, the main domain reports idle by edge F + 17 and STATUS.IDLE reads 1 within
        19 ns after that edge (section Status latency). A stall that begins after the report
        leaves IDLE at 1
    * - ``eng_stall`` against ingress
-     - the ingress does not stall; the tile buffer fills and ``wb_ready`` falls
+     - the ingress does not stall; the tile buffer fills and ``wb_ready`` falls. The dispatcher
+       keeps filling the slices' free tile buffers during a stall, so a stalled block holds up
+       to 18 tiles, six in the tile buffer and two in each slice
    * - ``wb_valid`` against a full tile buffer
      - ``wb_ready`` is low, so the beat is not transferred and must be held
    * - ``rst_n`` falling in the cycle a beat is offered
@@ -409,7 +437,8 @@ Resets
    * - ``rst_n`` alone
      - 12.0 ns
      - The main domain's control is cleared: tiles in flight are lost, ``wb_ready`` and
-       ``eng_valid`` fall at once and stay low until two ``clk`` edges after ``rst_n`` rises.
+       ``eng_valid`` fall at once and stay low until two or three ``clk`` edges after ``rst_n``
+       rises.
        The codebook in the SRAMs is kept. STATUS.MAIN_RESET is set, and CB_ABORT too if a
        codebook word is in flight. After the reset the fabric domain sends CTRL again. Decoding
        stays disabled until that copy arrives, and then resumes with a new matrix on port 0.
@@ -418,7 +447,8 @@ Resets
      - The fabric domain's registers return to their reset values, so ENABLE is 0. The main
        domain's copy of ENABLE is cleared, so it stops taking tiles at the next tile boundary,
        decodes and delivers the tiles already taken, drains and reports idle. STATUS.IDLE reads
-       0 until that report arrives. A codebook word in the holding register is written or lost;
+       0 until that report arrives, which is within 14 ns after the first ``hclk`` edge at which
+       ``hresetn`` is high if the main domain was idle with decoding disabled. A codebook word in the holding register is written or lost;
        the order is free.
    * - both
      - each as above
@@ -448,8 +478,8 @@ When ``hresetn`` falls after ``hclk`` edge 0, the fabric domain's crossing reset
 edge 2 and the main domain's within 2.0 + 4 x 0.68 = 4.72 ns. That echo is sampled by edge 4 at
 the latest, so the fabric domain clears its toggles at edge 6 (12.0 ns). The main domain
 must still hold its side then. If ``hresetn`` rises after edge n, the main domain's side is held
-until at least 2.0 (n + 1) + 3 x 0.68 ns, which exceeds 12.0 ns from n = 5 on (n = 4 leaves 40
-ps). The minimum is set at 6 cycles, one cycle of margin.
+until at least 2.0 (n + 1) + 2 x 0.68 ns, which exceeds 12.0 ns from n = 5 on (n = 4 misses by
+0.64 ns). The minimum is set at 6 cycles, one cycle of margin.
 
 ECO revisions
 =============
@@ -471,8 +501,8 @@ ECO 2 link
    * - ``wb_valid``
      - a beat is offered, and is transferred at an edge at which ``wb_ready`` is high too
      - a beat is transferred at every rising ``clk`` edge at which ``wb_valid`` is high, except
-       while the main domain is in reset (from the moment ``rst_n`` falls until two ``clk``
-       edges after it rises)
+       while the main domain is in reset (from the moment ``rst_n`` falls until two or three
+       ``clk`` edges after it rises)
    * - ``wb_ready``
      - a beat offered in this cycle is taken; high with at least one free tile entry
      - a warning with a latency of five cycles; high with at least three free tile entries
@@ -481,11 +511,13 @@ ECO 2 link
      - unchanged
 
 The sender drives ``wb_valid`` high only in cycles that carry a new beat, because a beat is
-never held waiting for ``wb_ready``. Beats alternate between beat 0 and beat 1 of a tile,
-counted from the first transfer after reset, as in the base. ``wb_ready`` is high under the
-base's conditions with ``READY_FREE`` 3: while at least three of the six entries are free and
-decoding is enabled, or, with at least three entries free, while a tile whose beat 0 was taken
-waits for its beat 1. It is low while the main domain is in reset.
+never held waiting for ``wb_ready``. After ``rst_n`` rises, the sender offers its first beat no
+earlier than the fourth ``clk`` edge, unless ``rst_n`` rises synchronously to ``clk``. Beats
+alternate between beat 0 and beat 1 of a tile, counted from the first transfer after reset, as
+in the base. ``wb_ready`` is high under the base's conditions with ``READY_FREE`` 3: while at
+least three of the six entries are free and decoding is enabled, or, with at least three entries
+free, while a tile whose beat 0 was taken waits for its beat 1. It is low while the main domain
+is in reset.
 
 A sender with a ready latency of up to five cycles loses no beat: if each beat is offered in a
 cycle t such that ``wb_ready`` was high in at least one of the cycles t - 5 to t, every beat 0

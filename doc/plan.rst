@@ -289,7 +289,9 @@ Latency
 -------
 
 A tile that finds its slice idle and nothing ahead of it shows its first row 14 cycles after
-its first beat, against the limit of 16. Cycle 0 is the cycle in which beat 0 is transferred.
+its first beat, against the limit of 16. Cycle 0 is the cycle in which ``wb_valid`` and
+``wb_ready`` are high for beat 0, and ``eng_valid`` is high for the first row in cycle 14. A beat
+1 that comes later is followed by the first row 13 cycles after its own cycle.
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +353,9 @@ Resets
 
 No ASAP7 scan flop has an asynchronous reset, so registers use synchronous resets and
 datapath registers have none. The main domain takes its reset from ``reset_sync`` on
-``rst_n``, whose output falls with ``rst_n`` and rises two ``clk`` edges after it. Two more copies
-of it drive only the gates of ``wb_ready`` and ``eng_valid``, and a register beside each slice's
-pins drives the slice's reset. The fabric domain uses ``hresetn`` directly as a synchronous
+``rst_n``, whose output falls with ``rst_n`` and rises two or three ``clk`` edges after it. Two
+more copies of it drive only the gates of ``wb_ready`` and ``eng_valid``, and a register beside
+each slice's pins drives the slice's reset. The fabric domain uses ``hresetn`` directly as a synchronous
 reset, because AHB releases it synchronously to ``hclk``. The crossings take resets of their
 own, described below. The effects of each reset alone and the minimum lengths, derived from
 the synchronizer round trips, are given in the interface document.
