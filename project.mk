@@ -20,8 +20,8 @@ ci-function:
 	signoff run signoff/wdec.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_wdec
 
 # the crossing assertions over every run of the bench list, each ECO revision's bench on its RTL,
-# and the runs that sign-off takes as extra benches
-ci-bench: crossing-checks bench-eco1 bench-eco2 bench-extra
+# the runs that sign-off takes as extra benches, and the reset cases
+ci-bench: crossing-checks bench-eco1 bench-eco2 bench-extra bench-reset-cases
 
 # mutants drawn over the RTL of each level
 ci-mutants:
@@ -220,3 +220,51 @@ stage-pictures:
 	$(PICTURE_LAYOUT) --def $(PICTURE_WORK)/stage.def --congestion $(PICTURE_WORK)/congestion.csv $(PICTURE_OUT)_congestion.png \
 		> $(PICTURE_WORK)/congestion_picture.log 2>&1 || { tail -20 $(PICTURE_WORK)/congestion_picture.log; exit 1; }
 	@cat $(PICTURE_WORK)/layout.log $(PICTURE_WORK)/congestion_picture.log
+
+# writes met by hresetn in their data phase, and the main reset released an edge after the
+# ingress port's copy (tb/reset_skew.sv forces the main synchronizer), on base and ECO 2.
+# RESET_CASES_RTL and RESET_CASES_ECO can point at another tree's rtl and eco folders
+RESET_CASES_RTL ?= rtl
+RESET_CASES_ECO ?= eco
+RESET_CASES_DIR = $(BUILD)/bench/reset-cases
+RESET_CASES_SKEW = 1
+
+.PHONY: bench-reset-cases
+
+bench-reset-cases:
+	rm -rf $(RESET_CASES_DIR)
+	mkdir -p $(RESET_CASES_DIR)/base $(RESET_CASES_DIR)/eco2
+	cp -r $(RESET_CASES_RTL)/. $(RESET_CASES_DIR)/eco2/rtl
+	for patch in $(RESET_CASES_ECO)/eco1.patch $(RESET_CASES_ECO)/eco2.patch; do \
+		log=$(RESET_CASES_DIR)/eco2/$$(basename $$patch .patch).log; \
+		$(ECO_APPLY) -d $(RESET_CASES_DIR)/eco2 < $$patch > $$log 2>&1 && ! grep -q -E 'offset|fuzz' $$log \
+			|| { cat $$log; echo "bench-reset-cases: $$patch does not apply cleanly"; exit 1; }; \
+	done
+	for revision in base eco2; do \
+		folder=$(RESET_CASES_DIR)/$$revision; \
+		rtl=$$([ $$revision = base ] && echo $(RESET_CASES_RTL) || echo $$folder/rtl); \
+		files=$$(echo $(BENCH_SOURCES) | sed -E "s#(^| )rtl/#\1$$rtl/#g"); \
+		$(SIM_VERILATE) $(BENCH_VERILATE_FLAGS) -j $(THREADS) --Mdir $$folder/obj --top-module $(BENCH_TOP) -o bench \
+			-I$$rtl -Itb $$files tb/reset_skew.sv > $$folder/build.log 2>&1 || { tail -20 $$folder/build.log; exit 1; }; \
+		printf '%s\n' "+test=hreset_write +seed=1 +revision=$$revision" \
+			"+test=port_reset +seed=1 +main_release_skew=$(RESET_CASES_SKEW) +revision=$$revision" > $$folder/runs.txt; \
+	done
+	@failed=0; \
+	for revision in base eco2; do \
+		folder=$(RESET_CASES_DIR)/$$revision; \
+		while read -r args; do \
+			name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+			log="$$folder/$$name.log"; \
+			start=$$(date +%s%N); \
+			$$folder/obj/bench $$args +period_ns=$(BENCH_PERIOD) > "$$log" 2>&1; \
+			took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+			if ! grep -q '^BENCH PASS$$' "$$log" || grep -q -E '%Error|^BENCH FAIL' "$$log"; then \
+				echo "FAIL $$name: $$(grep -m1 -E '%Error|ERROR' "$$log")"; failed=1; \
+			elif echo "$$args" | grep -q port_reset && ! grep -q '^reset skew: ' "$$log"; then \
+				echo "FAIL $$name: the main synchronizer was never held"; failed=1; \
+			else \
+				echo "pass $$name ($$took ms)"; \
+			fi; \
+		done < $$folder/runs.txt; \
+	done; \
+	if [ $$failed = 0 ]; then echo "bench-reset-cases: PASS"; else echo "bench-reset-cases: FAIL"; exit 1; fi
