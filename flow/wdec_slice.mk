@@ -50,9 +50,10 @@ PORT_CLOCK_PAD_LEAST :=
 HOLD_MARGIN := 5
 
 # repair on the routed database: hold padding off late paths, then SLVT back to LVT where setup
-# has room, from the most slack down
+# has room, from the most slack down. With no margin the swaps took the lane hash paths, which
+# ECO 1 edits, to +4.0 ps at sign-off; 10 ps keeps them at the release's aim.
 ROUTE_ECO := flow/route_eco.tcl
-SETUP_MARGIN := 0
+SETUP_MARGIN := 10
 SLVT_GOAL := 30
 SLVT_STEPS := 60 40 25 15
 
