@@ -262,6 +262,8 @@ bench-reset-cases:
 				echo "FAIL $$name: $$(grep -m1 -E '%Error|ERROR' "$$log")"; failed=1; \
 			elif echo "$$args" | grep -q port_reset && ! grep -q '^reset skew: ' "$$log"; then \
 				echo "FAIL $$name: the main synchronizer was never held"; failed=1; \
+			elif echo "$$args" | grep -q port_reset && ! grep -q -E '^reset skew: .*wb_valid high at [1-9]' "$$log"; then \
+				echo "FAIL $$name: wb_valid was never high between the two releases"; failed=1; \
 			else \
 				echo "pass $$name ($$took ms)"; \
 			fi; \
