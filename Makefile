@@ -55,7 +55,11 @@ eco: $(B)/$(FINAL_INPUT).odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
-# each stage runs again when the content of one of its inputs changes; the stamps hold the hashes
+# each stage runs again when the content of one of its inputs changes; the stamps hold the hashes.
+# Every stage times against the macros' views (at the top, the slice's), so the floorplan's stamp
+# holds them and a new view runs the level again, even where synthesis writes the same netlist.
+MACRO_VIEWS = $(sort $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)) $(MACRO_LEFS)
+
 $(B)/1_synth.stamp: FORCE
 	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl constraints/$(LEVEL).func.sdc $(MACRO_LIBS) \
 		BLACKBOXES="$(BLACKBOXES)" SYNTH_EFFORT=$(SYNTH_EFFORT)
@@ -67,7 +71,7 @@ $(B)/1_synth.v: $(B)/1_synth.stamp
 	@grep -E "^(cells|registers|area|worst slack)" $(B)/1_synth.log
 
 $(B)/2_1_floorplan.stamp: $(B)/1_synth.v FORCE
-	@$(STAMP) $@ $(B)/1_synth.v flow/floorplan.tcl $(wildcard flow/floorplan*.py) \
+	@$(STAMP) $@ $(B)/1_synth.v $(MACRO_VIEWS) flow/floorplan.tcl $(wildcard flow/floorplan*.py) \
 		flow/libraries.tcl flow/pdn_$(LEVEL).tcl flow/$(LEVEL).mk constraints/$(LEVEL).func.sdc \
 		flow/unit_groups.tcl SRAM_COLUMNS="$(SRAM_COLUMNS)" PLACED_GROWTH=$(PLACED_GROWTH) \
 		CORE_UTILIZATION=$(CORE_UTILIZATION) STORAGE_GROWTH=$(STORAGE_GROWTH) STORAGE_DENSITY=$(STORAGE_DENSITY) \
