@@ -17,8 +17,8 @@ STAMP = python3 flow/stamp.py
 # the extraction that sign-off's timing reads, run by OpenROAD from a stage's DEF
 OPENROAD ?= openroad
 RC_EXTRACTION = flow/extract_rc.tcl flow/lefs.tcl
-# what every stage session reads besides its own script
-STAGE_COMMON = flow/open_stage.tcl flow/libraries.tcl tools/pnr_hooks.tcl
+# what every stage session reads besides its own script, the macros' views among them
+STAGE_COMMON = flow/open_stage.tcl flow/libraries.tcl tools/pnr_hooks.tcl $(MACRO_VIEWS)
 PYTHON_EXE ?= python3
 MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py
 
@@ -56,8 +56,8 @@ final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
 # each stage runs again when the content of one of its inputs changes; the stamps hold the hashes.
-# Every stage times against the macros' views (at the top, the slice's), so the floorplan's stamp
-# holds them and a new view runs the level again, even where synthesis writes the same netlist.
+# Every stage times against the macros' views (at the top, the slice's), so each stage's stamp
+# holds them: a new view runs the stage again even where its input database is unchanged.
 MACRO_VIEWS = $(sort $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)) $(MACRO_LEFS)
 
 $(B)/1_synth.stamp: FORCE

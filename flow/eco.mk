@@ -47,8 +47,7 @@ ECO_SETUP_MARGIN = 2
 ECO_HOLD_MARGIN = 3
 
 $(B)/6_1_eco.stamp: $(B)/eco.edits FORCE
-	@$(STAMP) $@ $(B)/eco.edits $(ECO_BASE)/6_final.odb $(ECO_BASE)/scan_chains.tsv $(MACRO_VIEWS) flow/eco_apply.tcl \
-		$(STAGE_COMMON) $(ECO_HOOKS) \
+	@$(STAMP) $@ $(B)/eco.edits $(ECO_BASE)/6_final.odb $(ECO_BASE)/scan_chains.tsv flow/eco_apply.tcl $(STAGE_COMMON) $(ECO_HOOKS) \
 		$(RC_EXTRACTION) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(B)/6_1_eco.odb: $(B)/6_1_eco.stamp
