@@ -84,8 +84,12 @@ reason = "scan flops are swapped in after the floorplan and stitched by place af
 [frozen]
 start = "$build/wdec_slice/6_final.def"
 keep = ["netlist", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["*.u_hash.top_bit_q$_DFF_P_", "eco_*", "*.u_hash.sign$_DFF_P_", "*.u_select.first_weight*15*"]
-reason = "ECO 1 adds top_bit_q in every lane, a new flop on the lane's first stage clock gate, and eco_* cells (an inverter from it into the sign flop and an XNOR of the first weight's sign bit); sign takes the new flop's value in place of the hash sum bit, and each new flop enters a scan chain just ahead of the nearest sign flop on its clock, its scan enable on the nearest branch of the enable tree; first_weight[15] reads the XNOR"
+# The base cell names after the patterns are generated for the base layout they follow: flow/frozen_except.py
+# on the base's and the ECO 1 slice's DEFs lists every base cell that the ECO removes, moves, changes
+# in master or drives from another pin, outside the patterns.
+except = ["*.u_hash.top_bit_q$_DFF_P_", "eco_*", "*.u_hash.sign$_DFF_P_", "*.u_select.first_weight*15*",
+    "hold2630"]
+reason = "ECO 1 adds top_bit_q in every lane, a new flop on the lane's first stage clock gate, and eco_* cells (an inverter from it into the sign flop and an XNOR of the first weight's sign bit); sign takes the new flop's value in place of the hash sum bit, and each new flop enters a scan chain just ahead of the nearest sign flop on its clock, its scan enable on the nearest branch of the enable tree; first_weight[15] reads the XNOR. The base's hold buffer hold2630, which stood between a hash sum bit and lane 5's sign flop, now reads the ECO's inverter"
 
 # the slice at its own pins, with stimulus that the dispatcher never gives
 [[extra_bench]]
