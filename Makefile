@@ -5,6 +5,18 @@ CLOCK ?= clk
 B = $(BUILD)/$(LEVEL)
 
 include tools/tools.mk
+
+# A level's settings come from its own file or the command line. A make of the other level (the
+# slice's, in signoff-all and ci-flow) exports its settings, which would otherwise fill the ones
+# that this level leaves unset or sets with ?= (the top lost its source-register region so).
+LEVEL_SETTINGS = CORE_UTILIZATION ASPECT MACRO_HALO MACRO_HALO_X MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	SOUTH_STRIP NORTH_STRIP WEST_COLUMN CHANNEL PLACE_DENSITY SCAN_PLAN ASYNC_INPUTS SRAM_COLUMNS PLACED_GROWTH \
+	CTS_MAX_SKEW CTS_OPTIONS GATE_SPAN SRAM_CLOCK_LEAD PORT_CLOCK_PAD PORT_CLOCK_PAD_LEAST HOLD_MARGIN \
+	MAX_PORT_SKEW LEAD_LEAST LEAD_MOST MAX_BALANCE STORAGE_GROWTH STORAGE_DENSITY OTHER_DENSITY \
+	SOURCE_REGISTERS SOURCE_DENSITY SOURCE_HEIGHT BROADCAST_GROUP BROADCAST_LEAST BROADCAST_BUFFER \
+	SETUP_MARGIN SLVT_GOAL SLVT_STEPS RC_MARGIN RC_HOLD_MARGIN MACRO_LEFS MACRO_LIBS
+$(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(setting))),$(eval undefine $(setting))))
+
 include flow/$(LEVEL).mk
 
 RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
