@@ -676,6 +676,7 @@ proc read_signoff_parasitics {tag} {
         $::env(OPENROAD) -no_splash -threads 1 -exit flow/extract_rc.tcl > $prefix.log 2>@1
     read_spef -corner ss $prefix.spef
     read_spef -corner ff $prefix.spef
+    budgets_on_parasitics
     file delete $prefix.def
 }
 

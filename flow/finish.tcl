@@ -28,6 +28,7 @@ exec env RC_DEF=$build/6_final.def RC_SPEF=$build/6_final.spef \
     $::env(OPENROAD) -no_splash -threads 1 -exit flow/extract_rc.tcl > $build/6_final_rc.log 2>@1
 read_spef -corner ss $build/6_final.spef
 read_spef -corner ff $build/6_final.spef
+budgets_on_parasitics
 puts "final timing"
 foreach corner {ss ff} {
     puts "  $corner setup wns [format %.1f [worst_slack -max -corner $corner]] ps\

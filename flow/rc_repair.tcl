@@ -26,6 +26,7 @@ for {set round 1} {$round <= 2} {incr round} {
         $::env(OPENROAD) -no_splash -threads 1 -exit flow/extract_rc.tcl > $build/5_4_rc_$round.log 2>@1
     read_spef -corner ss $build/5_4_rc_$round.spef
     read_spef -corner ff $build/5_4_rc_$round.spef
+    budgets_on_parasitics
     timing_line "round $round, timing on the read-back parasitics"
     if {[worst_slack -max -corner ss] >= $margin && [worst_slack -min -corner ff] >= $hold_margin} break
 
