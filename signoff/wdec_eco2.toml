@@ -89,15 +89,15 @@ keep = ["netlist", "clock_tree", "placement", "ports", "pins", "pin_order", "out
 # on the base's and the ECO 2 top's DEFs lists every base cell that the ECO removes, moves, changes
 # in master or drives from another pin, outside the patterns.
 except = ["*overrun*", "u_cdc_status.data_q[2]*", "u_cdc_status.hold_q[2]*", "eco_*", "u_ingress.free_q*",
-    "u_ingress.in_valid_q*", "u_ingress.tail_q[2]*", "_19913_", "_28704_", "_28706_", "_28707_",
-    "_28710_", "_28713_", "_28715_", "_28719_", "_28720_", "_28721_", "_28723_", "_28724_",
-    "_28726_", "_28728_", "_28729_", "_28730_", "_28731_", "_28732_", "_28734_", "_28735_",
-    "_28750_", "_28751_", "_29083_", "_29084_", "_29085_", "_29086_", "_29087_", "_29088_",
-    "_29104_", "_29119_", "load_slew26568", "load_slew34955", "load_slew35034", "rebuffer10060",
-    "rebuffer12680", "rebuffer12681", "rebuffer15664", "rebuffer17745", "rebuffer19925",
-    "rebuffer2389", "scan_out_buffer_38", "u_ingress.lost_q$_DFFE_PP_", "u_ingress.phase_q$_DFF_P_",
+    "u_ingress.in_valid_q*", "_19913_", "_28704_", "_28706_", "_28707_", "_28710_", "_28713_",
+    "_28715_", "_28719_", "_28720_", "_28721_", "_28723_", "_28724_", "_28726_", "_28728_",
+    "_28729_", "_28730_", "_28731_", "_28732_", "_28734_", "_28735_", "_28750_", "_28751_",
+    "_29083_", "_29084_", "_29085_", "_29086_", "_29087_", "_29088_", "_29104_", "_29119_",
+    "load_slew26568", "load_slew34955", "load_slew35034", "rebuffer10060", "rebuffer12680",
+    "rebuffer12681", "rebuffer15664", "rebuffer17745", "rebuffer19925", "rebuffer2389",
+    "scan_out_buffer_38", "u_ingress.lost_q$_DFFE_PP_", "u_ingress.phase_q$_DFF_P_",
     "u_ingress.ready_q$_DFF_P_", "u_ingress.tail_q[0]$_DFFE_PP_"]
-reason = "ECO 2 adds the overrun flag's flops (u_status.overrun_q, u_status.overrun_sent_q, u_ahb_slave.overrun_q and the status crossing's third bit) and the eco_* gates of the new transfer condition and ready threshold with their repair buffers; the ingress registers free_q, in_valid_q and tail_q[2] read the new gates. Of the listed base cells, 34 (from _19913_ to rebuffer2389 among them) served only the old transfer condition and are removed; the other 11 read the new gates or the nets that they also load: the ingress registers lost_q, phase_q, ready_q and tail_q[0], the base gates and buffers among the list, and scan_out_buffer_38 (the two new hclk flops end chain 38 ahead of it)"
+reason = "ECO 2 adds the overrun flag's flops (u_status.overrun_q, u_status.overrun_sent_q, u_ahb_slave.overrun_q and the status crossing's third bit) and the eco_* gates of the new transfer condition and ready threshold with their repair buffers; the ingress registers free_q and in_valid_q read the new gates. Of the listed base cells, 34 (from _19913_ to rebuffer2389 among them) served only the old transfer condition and are removed; the other 11 read the new gates or the nets that they also load: the ingress registers lost_q, phase_q, ready_q and tail_q[0], the base gates and buffers among the list, and scan_out_buffer_38 (the two new hclk flops end chain 38 ahead of it)"
 
 # scan_en high with every clock gate forced open; not a run of the design's bench, because on a
 # netlist scan_en shifts the chains
