@@ -95,3 +95,9 @@ wdec,top-E,final,12.6,0,18.3,4.0,,0,122556
 wdec,top-F,final,-47.2,-4495.6,19.2,5.2,,0,122055
 wdec,top-H,final,16.3,0,16.8,3.9,,0,122055
 wdec,top-J-bf03b83,final,10.2,0,19.3,2.2,,0,122055
+wdec_slice,mends-90377d4,sign-off,16.3,0,14.7,6.3,,0,11789
+wdec,mends-61b66a2,sign-off timing only,2.0,0,18.3,4.9,,,122055
+wdec,mends-90377d4,sign-off,12.7,0,18.3,4.9,,0,122055
+wdec_slice_eco1,mends-90377d4,sign-off,18.4,0,14.5,6.3,,0,11789
+wdec_eco2,mends-61b66a2,sign-off timing only,-11.4,,18.3,4.9,,,122055
+wdec_eco2,mends-90377d4,sign-off,3.0,0,18.3,4.9,,0,122055
