@@ -54,7 +54,7 @@ export SETUP_MARGIN SLVT_GOAL SLVT_STEPS FINAL_INPUT RC_MARGIN RC_HOLD_MARGIN OP
 export TOP = $(LEVEL)
 export BUILD_DIR = $(B)
 
-.PHONY: synth floorplan place cts grt route eco final gds early check-floorplan check-floorplan-bad check-floorplan-unlisted regions abstract \
+.PHONY: synth floorplan place cts grt route eco final gds early sram-pin-timing check-floorplan check-floorplan-bad check-floorplan-unlisted regions abstract \
 	signoff signoff-all signoff-eco eco1-checks eco2-checks release excerpts power-sources clock-report clock-report-bad slvt-share slvt-share-bad flat-timing flat-timing-bad clean-level FORCE
 
 synth: $(B)/1_synth.v
@@ -350,6 +350,17 @@ flat-timing-bad:
 	fi
 	@grep "wns" $(FLAT_TOP)/flat_bad.log
 	@echo "flat-timing refused a least slack of 1 ns, as it must"
+
+# setup at SS and hold at FF into the codebook SRAMs' inputs, whose own checks carry the
+# typical-only derate, on the parasitics of the level's sign-off run
+SRAM_SPEF_DIR = $(BUILD)/signoff/$(LEVEL)/parasitics
+
+sram-pin-timing: $(B)/6_final.odb
+	@for corner in SS FF; do \
+		CORNER=$$corner SPEF=$(SRAM_SPEF_DIR)/$$corner.spef $(PNR) flow/sram_pin_timing.tcl \
+			> $(B)/sram_pin_timing_$$corner.log 2>&1 || { tail -5 $(B)/sram_pin_timing_$$corner.log; exit 1; }; \
+		grep -E "^Endpoint|library (setup|hold) time|slack" $(B)/sram_pin_timing_$$corner.log; \
+	done
 
 clean-level:
 	rm -rf $(B)

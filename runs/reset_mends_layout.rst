@@ -133,9 +133,10 @@ Flat timing of the top with every slice's netlist and parasitics reads +14.3 ps 
 which the load bus also reaches, read +18.9 ps and more. The load path was not traced on its own
 in this run. With the ECO 1 slices, the ECO 2 top reads +2.6 ps of setup at SS and +4.9 ps of hold at FF.
 
-The SRAM input hold figure comes from an own OpenSTA query of the slice at FF on sign-off's
-extraction (``report_checks -path_delay min`` to the SRAMs' input pins), which reports a library
-hold time of 55.0 ps; the setup check at the same pins at SS has +77.8 ps.
+The SRAM input figures come from ``make sram-pin-timing LEVEL=wdec_slice`` (flow/sram_pin_timing.tcl)
+on the one-piece run's build, which times the SRAMs' input pins on the slice sign-off run's
+extraction. At FF it reports a library hold time of 55.0 ps and +22.2 ps of slack, at SS a setup
+time of 55.0 ps and +77.8 ps.
 
 What changed against the 1.2 candidate
 --------------------------------------

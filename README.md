@@ -126,8 +126,8 @@ with an IR drop of 0.23% VDD and 0.25% VSS and 55.48 mW at TT; the ECO 2 top kee
 
 The slice's placed cells fill 62.5% of its free core, against 56%; its synthesized cells fill
 50.0%, which no 1:2 outline can bring to 56% (signoff/pending). The codebook SRAMs' inputs keep
-+22.2 ps of hold at FF against the derated 55 ps (an own query on sign-off's extraction,
-runs/reset_mends_layout.rst). The top's static drop at TT reads 2.30% VDD and 2.47% VSS against
++22.2 ps of hold at FF against the derated 55 ps (`make sram-pin-timing`, on
+sign-off's extraction). The top's static drop at TT reads 2.30% VDD and 2.47% VSS against
 its 2.5% share. The top's power at TT is 355.94 mW, against 361.38 mW in 1.0.
 
 What stays open or unchecked:
@@ -235,7 +235,8 @@ hand-off views of both revisions, with a checksum manifest.
 
 Other targets, each for `LEVEL=wdec_slice` (first) or `LEVEL=wdec`: `synth`, `floorplan`,
 `place`, `cts`, `grt`, `route`, `final`, `gds`, `abstract`, `early`, `check-floorplan`,
-`regions` (placed utilization of each strip, channel and slot of a stage, `REGION_STAGE`) and
+`regions` (placed utilization of each strip, channel and slot of a stage, `REGION_STAGE`),
+`sram-pin-timing` (setup and hold at the SRAMs' inputs, on the level's sign-off parasitics) and
 `stage-pictures` (placement and congestion of a stage, `PICTURE_STAGE`), and `make pictures` for
 the layout pictures. `SRAM_COLUMNS`, `STORAGE_DENSITY` and `OTHER_DENSITY` choose the slice's
 SRAM arrangement and region plan (flow/wdec_slice.mk), and `make outline-attempt ATTEMPT=N`
