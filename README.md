@@ -196,8 +196,9 @@ On a clean clone of the 1.1 layouts it took 20.4 min (commit df07787), 25.9 min 
 ef86de6, beside a sign-off run), 37 min (commit ba8b04a, beside `make signoff-all`) and
 40.4 min when it checked the release commit 3b71179; on the 1.2 candidate's layouts it took
 35.4 min (commit 8c011a3, clean clone, empty home folder), and on the relaid layouts 28.6 min
-(commit c1b9c81, clean clone, empty home folder, beside the ECO 2 top's sign-off run), against
-an aim of 30 and a bound of 45.
+(commit c1b9c81, clean clone, empty home folder, beside the ECO 2 top's sign-off run) and
+24.7 min (commit 76b3443, clean clone, empty home folder), against an aim of 30 and a bound of
+45.
 
 It runs the model's unit tests, the sign-off's design and testbench checks at both levels, the
 crossing assertions over every testbench run, each ECO revision's testbench on its RTL, the
